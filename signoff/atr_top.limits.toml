@@ -75,3 +75,7 @@ max = 2.0
 [[goal]]
 figure = "bench_merge_latency_cycles"
 max = 80
+
+[[goal]]
+figure = "die_area_um2"
+max = 5200000
