@@ -66,6 +66,9 @@ export SHIFT_SDC = $(ATR_ROOT)/constraints/atr_top_shift.sdc
 # A wider margin in shift mode put delay cells on functional paths that this
 # repair does not time.
 export SHIFT_HOLD_MARGIN = 0.3
+# The reset ports have no hold check in functional mode, but in shift mode
+# they feed the synchronizers' first stage as clocked inputs.
+export SHIFT_HOLD_PORTS = rst_n rst_axi_n
 
 # ROUTING
 export MIN_ROUTING_LAYER = Metal2
@@ -73,6 +76,7 @@ export MAX_ROUTING_LAYER = Metal5
 export GRT_LAYER_ADJUSTMENTS = Metal2 0.3 Metal3 0.1 Metal4 0.1 Metal5 0.1
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 60 -congestion_report_iter_step 10 -verbose
 export PRE_GLOBAL_ROUTE_TCL = $(ATR_FLOW)/scripts/pre_global_route.tcl
+export POST_GLOBAL_ROUTE_TCL = $(ATR_FLOW)/scripts/post_global_route.tcl
 export PRE_DETAIL_ROUTE_TCL = $(ATR_FLOW)/scripts/route_trunks.tcl
 export DETAILED_ROUTE_ARGS = -bottom_routing_layer $(MIN_ROUTING_LAYER) -droute_end_iter 64 -verbose 1 \
   -drc_report_iter_step 5

@@ -21,6 +21,16 @@ repair_timing_helper
 # shift mode's case analysis and port delays are taken off before the
 # layout's constraints are read back for the stages that follow.
 if { [info exists ::env(SHIFT_SDC)] } {
+  # The layout's constraints take the reset ports off hold and bound them by
+  # a delay limit, as functional mode does, and reading the shift constraints
+  # would leave both in place. Against the shift mode's input delay that
+  # limit reads as a setup miss, which stops hold repair on those paths. Shift
+  # mode times the reset ports as clocked inputs, so both exceptions go first.
+  if { [info exists ::env(SHIFT_HOLD_PORTS)] } {
+    foreach port $::env(SHIFT_HOLD_PORTS) {
+      unset_path_exceptions -from [get_ports $port]
+    }
+  }
   read_sdc $::env(SHIFT_SDC)
   set_propagated_clock [all_clocks]
   estimate_parasitics -placement
@@ -32,7 +42,9 @@ if { [info exists ::env(SHIFT_SDC)] } {
   set_propagated_clock [all_clocks]
   estimate_parasitics -placement
 }
-detailed_placement
+# Tree cells leave the supply straps before the stage's legalization.
+source [file join [file dirname [info script]] strap_clearance.tcl]
+legalize_clear_of_straps
 check_placement -verbose
 report_worst_slack -max
 report_worst_slack -min

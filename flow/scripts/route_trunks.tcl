@@ -1,3 +1,4 @@
+source [file join [file dirname [info script]] padding.tcl]
 source [file join [file dirname [info script]] trunk_nets.tcl]
 
 # TRUNKS FIRST
@@ -47,6 +48,23 @@ foreach name {VDD VSS} {
   }
 }
 
+# A Metal5 trunk may use only the middle one of the three free tracks between
+# two reserved ones, so that it keeps twice the spacing from the SoC's wire
+# on the reserved track. For the trunk pass each reserved-track blockage is
+# grown by the plain spacing on both sides, which takes the two tracks beside
+# it.
+foreach obstruction [$block getObstructions] {
+  set box [$obstruction getBBox]
+  set layer [$box getTechLayer]
+  if { [$layer getName] ni $::clock_trunk_layers || [$layer getName] != "Metal5"
+       || [$box yMax] - [$box yMin] != [$layer getWidth] } {
+    continue
+  }
+  set grow [$layer getSpacing]
+  lappend clearances [odb::dbObstruction_create $block $layer \
+    [$box xMin] [expr { [$box yMin] - $grow }] [$box xMax] [expr { [$box yMax] + $grow }]]
+}
+
 detailed_route -bottom_routing_layer [lindex $::clock_trunk_layers 0] -droute_end_iter 64 -verbose 1
 
 foreach obstruction $clearances {
@@ -55,4 +73,76 @@ foreach obstruction $clearances {
 foreach net $held {
   $net clearSpecial
 }
-puts "Clock trunks routed ahead of [llength $held] other nets, clear of [llength $clearances] supply shapes."
+puts "Clock trunks routed ahead of [llength $held] other nets, clear of [llength $clearances] supply shapes\
+  and reserved tracks."
+
+# MAIN PASS WITH THE TRUNKS HELD
+# In the main pass the router met the trunks' double spacing on long runs but
+# brought other wires to the plain spacing of trunk wires near pins and of
+# short trunk jogs, and it moved some trunks down to Metal2 and Metal3 to make
+# way for other nets. The routed trunks are therefore marked special for the
+# main pass, so that they stay as routed, and each trunk shape on a trunk
+# layer gets a blockage grown by the plain spacing, so that other wires keep
+# twice that. The flow's own route that follows then finds every net routed,
+# with the trunks ordinary nets again and the blockages gone.
+set trunk_layers [dict create]
+foreach name $::clock_trunk_layers {
+  set layer [[$block getTech] findLayer $name]
+  dict set trunk_layers $name [list $layer [$layer getSpacing]]
+}
+set clearances {}
+set shapes [odb::dbWireShapeItr]
+set shape [odb::dbShape]
+foreach name $::clock_trunk_nets {
+  set net [$block findNet $name]
+  set wire [$net getWire]
+  if { $wire == "NULL" } {
+    utl::error FLW 912 "Clock trunk $name has no wire after the trunk pass."
+  }
+  set boxes {}
+  $shapes begin $wire
+  while { [$shapes next $shape] } {
+    if { ![$shape isVia] } {
+      lappend boxes [list [[$shape getTechLayer] getName] \
+        [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+      continue
+    }
+    set via [$shape getTechVia]
+    if { $via == "NULL" } {
+      continue
+    }
+    set x [expr { ([$shape xMin] + [$shape xMax]) / 2 }]
+    set y [expr { ([$shape yMin] + [$shape yMax]) / 2 }]
+    foreach box [$via getBoxes] {
+      lappend boxes [list [[$box getTechLayer] getName] \
+        [expr { $x + [$box xMin] }] [expr { $y + [$box yMin] }] \
+        [expr { $x + [$box xMax] }] [expr { $y + [$box yMax] }]]
+    }
+  }
+  foreach box $boxes {
+    lassign $box layer_name x0 y0 x1 y1
+    if { ![dict exists $trunk_layers $layer_name] } {
+      continue
+    }
+    lassign [dict get $trunk_layers $layer_name] layer grow
+    lappend clearances [odb::dbObstruction_create $block $layer \
+      [expr { $x0 - $grow }] [expr { $y0 - $grow }] [expr { $x1 + $grow }] [expr { $y1 + $grow }]]
+  }
+  $net setSpecial
+}
+puts "Clock trunks held for the main pass: [llength $::clock_trunk_nets] nets,\
+  [llength $clearances] clearance blockages."
+
+set main_pass_args {}
+if { [info exists ::main_pass_args] } {
+  set main_pass_args $::main_pass_args
+}
+detailed_route {*}$::env(DETAILED_ROUTE_ARGS) {*}$main_pass_args
+
+foreach obstruction $clearances {
+  odb::dbObstruction_destroy $obstruction
+}
+foreach name $::clock_trunk_nets {
+  [$block findNet $name] clearSpecial
+}
+puts "Clock trunks released after the main pass."
