@@ -10,7 +10,7 @@ from openroad import Design, Tech
 TRUNK_LAYERS = {"atr_part": ("Metal3", "Metal4"), "atr_top": ("Metal4", "Metal5")}
 RESERVED_EVERY = 4             # one Metal5 track in four
 PADDED_PINS = 5                # signal pins that call for an empty site each side
-PIN_ACCESS_UM = 1.0            # reach of a via stack or stub around a pin
+PIN_ACCESS_UM = 1.0            # pin access: within this of a pin's box (plan.rst)
 EMPTY_MASTERS = re.compile(r"sg13g2_fill_")
 TREE_CELLS = re.compile(r"sg13g2_(buf|inv|dlygate)")
 CLOCK_GATES = re.compile(r"sg13g2_(s?lgcp)")
@@ -197,9 +197,11 @@ def check_trunks(block, level, tech, report, reserved):
         for layer, box, is_via, bottom in shapes:
             near_pin = any(box[0] >= pin[0] - access and box[1] >= pin[1] - access and box[2] <= pin[2] + access
                            and box[3] <= pin[3] + access for pin in pins)
-            if near_pin:
+            # Pin access is exempt from the layer rule only, so a shape on a
+            # trunk layer keeps the spacing even beside its pin.
+            if near_pin and layer not in layers:
                 continue
-            if layer not in layers or (is_via and bottom not in layers):
+            if not near_pin and (layer not in layers or (is_via and bottom not in layers)):
                 report.add("trunk layers", "net %s has a %s %s at (%.2f, %.2f)" % (
                     name, layer, "via" if is_via else "wire", box[0] / 1000, box[1] / 1000))
                 continue
