@@ -61,6 +61,13 @@ if { [llength $everything] == 0 } {
   }
   puts [format "%s block: %d registers, skew %.3f ns, earliest %s, latest %s" $verdict \
     [llength $sorted] $skew [lindex $sorted 0 1] [lindex $sorted end 1]]
+
+  # The same spread with the early SRAM clock pins counted in, for reference
+  if { [dict exists $arrivals sram] } {
+    set with_srams [lsort -real -index 0 [concat $everything [dict get $arrivals sram]]]
+    puts [format "INFO block with the SRAMs: %d clock pins, skew %.3f ns" [llength $with_srams] \
+      [expr { [lindex $with_srams end 0] - [lindex $with_srams 0 0] }]]
+  }
 }
 if { !$parasitics } {
   puts "FAIL timed with ideal wires, without parasitics"
