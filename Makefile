@@ -168,31 +168,84 @@ signoff:
 	$(MAKE) checks
 
 # HAND-OFF VIEWS
-# Per level: routed GDS, LEF abstract, Liberty per mode and corner, the final
-# netlist with its scan chains, the flow's SPEF, and the constraints of each
-# mode with every budget resolved to a number.
+# Per level: routed GDS, LEF abstract, the final netlist with its scan chains,
+# Liberty and constraints per mode and corner, the flow's SPEF, the report of
+# the rule check and a manifest. Each mode's constraints are written with
+# every budget resolved to a number, once for each corner, because a budget
+# counts from a register near that corner's mean clock arrival. The rule
+# check's report is handed off whatever its verdict, and the manifest records
+# that verdict.
 VIEWS := build/views
+VIEW_LEVELS := atr_part atr_top
 VIEW_SETS := func:slow func:typ func:fast shift:slow shift:fast
+VIEWS_COMMIT = $(shell git rev-parse HEAD; git --no-optional-locks status --porcelain | grep -q . && echo dirty)
+EXTRACTION_RULES := $(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules
 
-.PHONY: views
+.PHONY: views model-accuracy
 views:
 	$(MAKE) finish-part abstract-part
 	$(MAKE) finish-top
 	rm -rf $(VIEWS)
-	mkdir -p $(VIEWS)/atr_part $(VIEWS)/atr_top
+	mkdir -p $(VIEWS)/logs $(addprefix $(VIEWS)/,$(VIEW_LEVELS))
+
 	for view in $(VIEW_SETS); do \
-		for level in atr_part atr_top; do \
-			results=$(CURDIR)/build/flow/$$level/results/ihp-sg13g2/$$level/base; \
+		for level in $(VIEW_LEVELS); do \
+			log=$(VIEWS)/logs/$${level}_$${view%:*}_$${view#*:}.log; \
 			LEVEL=$$level MODE=$${view%:*} CORNER=$${view#*:} VIEWS_DIR=$(CURDIR)/$(VIEWS)/$$level \
 			PART_VIEWS_DIR=$(PART_ABSTRACT) \
-				$(call router_session,$$level,$$results) flow/scripts/views.tcl \
-				> $(VIEWS)/$$level/$${view%:*}_$${view#*:}.log 2>&1 \
-				|| { tail $(VIEWS)/$$level/$${view%:*}_$${view#*:}.log; exit 1; }; \
+				$(call router_session,$$level,$(ATR_BUILD)/$$level/results/ihp-sg13g2/$$level/base) \
+				$(SCRIPTS)/views.tcl > $$log 2>&1 || { tail $$log; exit 1; }; \
 		done; \
 	done
 	cp $(PART_ABSTRACT)/atr_part.lef $(PART_ABSTRACT)/atr_part_*.lib $(VIEWS)/atr_part/
-	for level in atr_part atr_top; do \
-		cp build/flow/$$level/final/$$level.gds build/flow/$$level/final/$$level.v $(VIEWS)/$$level/; \
-		cp build/flow/$$level/results/ihp-sg13g2/$$level/base/6_final.spef $(VIEWS)/$$level/$$level.spef; \
+	for level in $(VIEW_LEVELS); do \
+		cp $(ATR_BUILD)/$$level/final/$$level.gds $(ATR_BUILD)/$$level/final/$$level.v $(VIEWS)/$$level/; \
+		cp $(ATR_BUILD)/$$level/results/ihp-sg13g2/$$level/base/6_final.spef $(VIEWS)/$$level/$$level.spef; \
 	done
-	ls -l $(VIEWS)/atr_part $(VIEWS)/atr_top
+
+	$(call rules_run,$(PART_LAYOUT_DEF),) > $(VIEWS)/atr_part/atr_part_rules.txt || true
+	$(call rules_run,$(TOP_LAYOUT_DEF),$(TOP_EXTRA_LEFS)) > $(VIEWS)/atr_top/atr_top_rules.txt || true
+
+	$(MAKE) model-accuracy VIEWS_COMMIT="$(VIEWS_COMMIT)"
+
+	for level in $(VIEW_LEVELS); do \
+		python3 $(SCRIPTS)/views_manifest.py $(VIEWS)/$$level --level $$level --commit "$(VIEWS_COMMIT)" \
+			--extraction $(EXTRACTION_RULES) --views $(VIEW_SETS) > $(VIEWS)/logs/manifest_$$level.log \
+			|| { cat $(VIEWS)/logs/manifest_$$level.log; exit 1; }; \
+	done
+	cat $(VIEWS)/atr_part/MANIFEST.txt $(VIEWS)/atr_top/MANIFEST.txt
+
+# TIMING VIEW ACCURACY
+# The top's routed layout is timed with the partitions as their timing views,
+# as the top's sign-off reads them, and flat with the partition netlists
+# linked in, in one session a corner. Shift mode is timed with both views of
+# the partition, because the sign-off configuration names the functional view
+# for every mode. Both sessions of a pair must run in one timer. The router
+# is the default, because it searches the paths through the thousand
+# partition pins of a flat session in well under a second, where TIMER took
+# over a minute for each partition.
+ACCURACY := $(VIEWS)/model_accuracy.txt
+ACCURACY_WORK := $(VIEWS)/model_accuracy
+ACCURACY_TIMER ?= $(OPENROAD_EXE)
+ACCURACY_SESSIONS := func:slow:func func:fast:func shift:slow:shift shift:fast:shift shift:slow:func shift:fast:func
+
+model-accuracy:
+	rm -rf $(ACCURACY_WORK)
+	mkdir -p $(ACCURACY_WORK)
+	for session in $(ACCURACY_SESSIONS) func:slow:flat func:fast:flat shift:slow:flat shift:fast:flat; do \
+		IFS=: read mode corner view <<< "$$session"; \
+		libs="$(LIBS_SLOW)"; \
+		test $$corner = slow || libs="$(LIBS_FAST)"; \
+		test $$view = flat || libs="$$libs $(PART_ABSTRACT)/atr_part_$${view}_$$corner.lib"; \
+		name=$(ACCURACY_WORK)/$${mode}_$${corner}_$$view; \
+		env TMPDIR=/tmp ATR_ROOT=$(CURDIR) VIEW=$$view MODE=$$mode CORNER=$$corner LIBS="$$libs" \
+			TOP_NETLIST=$(TOP_LAYOUT_NETLIST) PART_NETLIST=$(PART_LAYOUT_NETLIST) \
+			TOP_SPEF=$(TOP_LAYOUT_SPEF) PART_SPEF=$(PART_LAYOUT_SPEF) \
+			SDC=$(CURDIR)/constraints/atr_top_$$mode.sdc SLACK_FILE=$$name.tsv \
+			$(ACCURACY_TIMER) -no_init -threads 8 -exit $(SCRIPTS)/endpoint_slack.tcl > $$name.log 2>&1 \
+			|| { tail $$name.log; exit 1; }; \
+		grep '^INFO' $$name.log; \
+	done
+	python3 $(SCRIPTS)/model_accuracy.py --work $(ACCURACY_WORK) --commit "$(VIEWS_COMMIT)" --out $(ACCURACY) \
+		--timer "$(if $(filter $(OPENROAD_EXE),$(ACCURACY_TIMER)),the router,$(notdir $(firstword $(ACCURACY_TIMER))))" \
+		$(ACCURACY_SESSIONS)

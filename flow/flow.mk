@@ -136,10 +136,12 @@ report-part: router-check
 		| tee $(ATR_BUILD)/atr_part/place_report.txt
 
 # Each mode and corner's timing view is written in a session of its own, from
-# the routed partition with its tree and extracted wires.
+# the routed partition with its tree and extracted wires. Every signal pin of
+# the abstract must carry its antenna area, and the check must refuse a copy
+# that lacks the first gate area.
 PART_VIEWS := func:slow func:typ func:fast shift:slow shift:fast
 $(PART_ABSTRACT)/atr_part.lef: $(PART_RESULTS)/6_final.odb $(CONSTRAINTS) $(SCRIPTS)/abstract.tcl \
-		$(SCRIPTS)/abstract_lef.py
+		$(SCRIPTS)/abstract_lef.py $(SCRIPTS)/check_lef_antennas.py
 	rm -rf $(PART_ABSTRACT)
 	mkdir -p $(PART_ABSTRACT)
 	for view in $(PART_VIEWS); do \
@@ -149,7 +151,13 @@ $(PART_ABSTRACT)/atr_part.lef: $(PART_RESULTS)/6_final.odb $(CONSTRAINTS) $(SCRI
 			|| { tail $(PART_ABSTRACT)/$${view%:*}_$${view#*:}.log; exit 1; }; \
 	done
 	python3 $(SCRIPTS)/abstract_lef.py $(PART_ABSTRACT)/atr_part_bloated.lef \
-		$(PART_ABSTRACT)/metal5_columns.txt $@
+		$(PART_ABSTRACT)/metal5_columns.txt $(PART_ABSTRACT)/pin_antennas.txt $@.next
+	python3 $(SCRIPTS)/check_lef_antennas.py $@.next
+	sed '0,/ANTENNAGATEAREA/{/ANTENNAGATEAREA/d}' $@.next > $(PART_ABSTRACT)/antenna_bad.lef
+	! python3 $(SCRIPTS)/check_lef_antennas.py $(PART_ABSTRACT)/antenna_bad.lef > $(PART_ABSTRACT)/antenna_bad.log
+	grep -q '^FAIL pin .* without ANTENNAGATEAREA' $(PART_ABSTRACT)/antenna_bad.log
+	rm $(PART_ABSTRACT)/antenna_bad.lef
+	mv $@.next $@
 
 abstract-part views-part: router-check $(PART_ABSTRACT)/atr_part.lef
 

@@ -43,4 +43,37 @@ if { $mode == "func" && $corner == "slow" } {
     }
   }
   close $columns
+
+  # Antenna areas behind each signal pin
+  # A cell pin may give its area once for each layer, so the largest entry
+  # counts, and the pins on the port's net add up.
+  proc pin_area { entries } {
+    set area 0.0
+    foreach entry $entries {
+      set area [expr { max($area, [lindex $entry 0]) }]
+    }
+    return $area
+  }
+  set antennas [open $out/pin_antennas.txt w]
+  foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    set iterms {}
+    if { $net != "NULL" } {
+      if { [$net getSigType] in {POWER GROUND} } {
+        continue
+      }
+      set iterms [$net getITerms]
+    }
+    set gate 0.0
+    set diff 0.0
+    foreach iterm $iterms {
+      set mterm [$iterm getMTerm]
+      if { [$iterm getIoType] == "INPUT" && [$mterm hasDefaultAntennaModel] } {
+        set gate [expr { $gate + [pin_area [[$mterm getDefaultAntennaModel] getGateArea]] }]
+      }
+      set diff [expr { $diff + [pin_area [$mterm getDiffArea]] }]
+    }
+    puts $antennas [format "%s %s %.4f %.4f" [$bterm getName] [$bterm getIoType] $gate $diff]
+  }
+  close $antennas
 }

@@ -10,6 +10,7 @@ SPACING = 0.21
 parser = argparse.ArgumentParser(description="Partition abstract with Metal5 open between the supply columns")
 parser.add_argument("bloated")
 parser.add_argument("columns")
+parser.add_argument("antennas")
 parser.add_argument("out")
 args = parser.parse_args()
 
@@ -54,6 +55,53 @@ end = text.index("OBS") + obs.end()
 body = "".join("      RECT %.3f 0 %.3f %.3f ;\n" % (x0, x1, height) for x0, x1 in free)
 text = text[:begin] + obs.group(1) + "LAYER TopMetal1 ;\n" + body + text[end:]
 
+# ANTENNA AREAS
+# The router's abstract writer may give its own areas or none, so every signal
+# pin gets the areas summed from the cell pins on its net in the partition.
+areas = {}
+for line in open(args.antennas):
+    name, _, gate, diff = line.split()
+    areas[name] = (float(gate), float(diff))
+AREA_LINE = re.compile(r"\s*ANTENNA(GATE|DIFF)AREA ([\d.]+)")
+signal_pins = []
+differing = []
+
+
+def pin_antennas(match):
+    name, body = match.group(1), match.group(2)
+    if "USE SIGNAL ;" not in body:
+        return match.group(0)
+    if name not in areas:
+        raise SystemExit("abstract_lef: no antenna areas for pin %s" % name)
+    gate, diff = areas[name]
+    signal_pins.append(name)
+
+    head, port = body.split("    PORT\n", 1)
+    lines = head.splitlines(keepends=True)
+    given = {"GATE": 0.0, "DIFF": 0.0}
+    for line in lines:
+        area = AREA_LINE.match(line)
+        if area:
+            given[area.group(1)] += float(area.group(2))
+    if abs(given["GATE"] - gate) > 5e-5 or abs(given["DIFF"] - diff) > 5e-5:
+        differing.append(name)
+
+    lines = [line for line in lines if not AREA_LINE.match(line)]
+    model = next((i for i, line in enumerate(lines) if "ANTENNAMODEL" in line), None)
+    if gate > 0:
+        if model is None:
+            lines.append("    ANTENNAMODEL OXIDE1 ;\n")
+            model = len(lines) - 1
+        lines.insert(model + 1, "    ANTENNAGATEAREA %.4f ;\n" % gate)
+    if diff > 0:
+        lines.insert(len(lines) if model is None else model, "    ANTENNADIFFAREA %.4f ;\n" % diff)
+    return "  PIN %s\n%s    PORT\n%s" % (name, "".join(lines), port)
+
+
+text = re.sub(r"^  PIN (\S+)\n(.*?\n  END \1\n)", pin_antennas, text, flags=re.M | re.S)
+
 open(args.out, "w").write(text)
 print("abstract_lef: Metal5 blocked over %d supply columns, %d TopMetal1 supply pins"
       % (len(rects), len(columns)))
+print("abstract_lef: antenna areas on %d signal pins, %d of them other than the writer's%s"
+      % (len(signal_pins), len(differing), "".join(" " + name for name in differing[:5])))
