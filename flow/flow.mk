@@ -50,7 +50,7 @@ FLOORPLAN_SCRIPTS := tracks.tcl fastroute.tcl floorplan_setup.tcl post_floorplan
 	power_vias.tcl
 PLACE_SCRIPTS := scan_stitch.tcl padding.tcl
 CTS_SCRIPTS := padding.tcl post_cts.tcl clock_trunks.tcl strap_clearance.tcl
-ROUTE_SCRIPTS := pre_global_route.tcl post_global_route.tcl strap_clearance.tcl fastroute.tcl padding.tcl part_antennas.tcl trunk_nets.tcl \
+ROUTE_SCRIPTS := pre_global_route.tcl post_global_route.tcl strap_clearance.tcl fastroute.tcl padding.tcl trunk_nets.tcl \
 	route_trunks.tcl
 
 # level_stages LEVEL,RESULTS,FLOORPLAN_SECTIONS,EXTRA_FLOORPLAN_FILES,EXTRA_CTS_FILES

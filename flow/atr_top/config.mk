@@ -80,7 +80,6 @@ export POST_GLOBAL_ROUTE_TCL = $(ATR_FLOW)/scripts/post_global_route.tcl
 export PRE_DETAIL_ROUTE_TCL = $(ATR_FLOW)/scripts/route_trunks.tcl
 export DETAILED_ROUTE_ARGS = -bottom_routing_layer $(MIN_ROUTING_LAYER) -droute_end_iter 64 -verbose 1 \
   -drc_report_iter_step 5
-export PRE_ROUTE_DIODES_TCL = $(ATR_FLOW)/scripts/part_antennas.tcl
 
 # FINISH
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
