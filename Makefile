@@ -172,9 +172,10 @@ signoff:
 # Liberty and constraints per mode and corner, the flow's SPEF, the report of
 # the rule check and a manifest. Each mode's constraints are written with
 # every budget resolved to a number, once for each corner, because a budget
-# counts from a register near that corner's mean clock arrival. The rule
-# check's report is handed off whatever its verdict, and the manifest records
-# that verdict.
+# counts from a register near that corner's mean clock arrival. The top's
+# abstract leaves the reserved Metal5 tracks and the keep-out open for the
+# SoC. The rule check's report is handed off whatever its verdict, and the
+# manifest records that verdict.
 VIEWS := build/views
 VIEW_LEVELS := atr_part atr_top
 VIEW_SETS := func:slow func:typ func:fast shift:slow shift:fast
@@ -197,6 +198,7 @@ views:
 				$(SCRIPTS)/views.tcl > $$log 2>&1 || { tail $$log; exit 1; }; \
 		done; \
 	done
+	python3 $(SCRIPTS)/top_abstract_lef.py $(VIEWS)/atr_top/atr_top.lef --plan $(TOP_PLAN)
 	cp $(PART_ABSTRACT)/atr_part.lef $(PART_ABSTRACT)/atr_part_*.lib $(VIEWS)/atr_part/
 	for level in $(VIEW_LEVELS); do \
 		cp $(ATR_BUILD)/$$level/final/$$level.gds $(ATR_BUILD)/$$level/final/$$level.v $(VIEWS)/$$level/; \
