@@ -2,9 +2,11 @@
 Design review
 =============
 
-The architecture was reviewed twice before design work, by reviewers who had
-only the requirements and the plan. Every finding was worked as a concrete
-failing case. The table keeps each case, the fix taken into the plan and the
+The architecture was reviewed twice, by reviewers who had only the
+requirements and the plan. The first review came before design work. The
+second arrived while design work was under way, and its cases are numbered on
+from the first (17 to 19). Every finding was worked as a concrete failing
+case. The table keeps each case, the fix taken into the plan and the
 specification, and the test or run that covers it. The state column says what
 has actually been run on the design.
 
@@ -57,7 +59,7 @@ First review
      - serious
      - Registers that drive SRAM pins change only at clock edges: no reset on
        address, data and mask, enables cleared synchronously. Both resets are
-       also asserted synchronously (second review, case 2).
+       also asserted synchronously (cases 17 and 18).
      - bench run ``tables`` (core reset in mid table write, both words read
        back): passes
    * - 6
