@@ -1,0 +1,399 @@
+==========
+Run index
+==========
+
+Every run that the run records name is listed below, in the order of the
+project's history, with its figures copied from the record in the last
+column. Top timing from the flow rests on the partition's views, so it is an
+estimate of flat timing.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - level
+     - stage reached
+     - setup WNS
+     - setup TNS
+     - hold WNS
+     - global-route overflow
+     - router DRC count
+     - area
+     - record
+   * - trial synthesis, 4 channels
+     - ``atr_part``
+     - synthesis before scan
+     - not recorded
+     - not recorded
+     - not recorded
+     - not recorded
+     - not recorded
+     - 591,954 um2 of cells
+     - ``sizing.rst``, table
+   * - trial synthesis, 3 channels
+     - ``atr_part``
+     - synthesis before scan
+     - not recorded
+     - not recorded
+     - not recorded
+     - not recorded
+     - not recorded
+     - 449,206 um2 of cells
+     - ``sizing.rst``, table
+   * - trial synthesis, 2 channels
+     - ``atr_part``
+     - synthesis before scan
+     - not recorded
+     - not recorded
+     - not recorded
+     - not recorded
+     - not recorded
+     - 302,113 um2 of cells
+     - ``sizing.rst``, table
+   * - trial synthesis, 4 channels, 20 ns clock
+     - ``atr_part``
+     - synthesis
+     - not recorded
+     - not recorded
+     - not recorded
+     - not recorded
+     - not recorded
+     - not recorded
+     - ``sizing.rst``, text below the table
+   * - first synthesis, 4 channels
+     - ``atr_part``
+     - synthesis, equivalence proved
+     - +0.92 ns (clk)
+     - not recorded
+     - +0.04 ns
+     - not recorded
+     - not recorded
+     - 599,595 um² of cells
+     - ``synthesis.rst``, Results
+   * - first synthesis, 4 channels
+     - ``atr_top``, 16 channels
+     - synthesis, equivalence proved
+     - +0.67 ns (clk), +3.84 ns (axi_clk)
+     - not recorded
+     - -0.51 ns
+     - not recorded
+     - not recorded
+     - 1,103,957 um² of cells, 312,141 um² without SRAMs
+     - ``synthesis.rst``, Results
+   * - synthesis, 2 channels
+     - ``atr_part``
+     - synthesis, equivalence proved
+     - +0.99 ns (clk)
+     - not recorded
+     - +0.04 ns
+     - not recorded
+     - not recorded
+     - 305,146 um² of cells
+     - ``synthesis.rst``, Results
+   * - synthesis, 2 channels
+     - ``atr_top``, 8 channels
+     - synthesis, equivalence proved
+     - +0.67 ns (clk), +4.55 ns (axi_clk)
+     - not recorded
+     - -0.51 ns
+     - not recorded
+     - not recorded
+     - 654,562 um² of cells, 258,654 um² without SRAMs
+     - ``synthesis.rst``, Results
+   * - placement, 4 channels
+     - ``atr_part``
+     - placement
+     - not recorded
+     - not recorded
+     - not recorded
+     - not recorded
+     - not recorded
+     - core of about 1.3 mm2, placed at 67% (``sizing.rst``, text)
+     - ``placement.rst``, Causes found and fixes at the earlier size
+   * - placement, 4 channels
+     - ``atr_top``, 16 channels
+     - placement
+     - not recorded
+     - not recorded
+     - not recorded
+     - not recorded
+     - not recorded
+     - die of 7.82 mm2 (``sizing.rst``, text)
+     - ``placement.rst``, Causes found and fixes at the earlier size
+   * - placement, 2 channels
+     - ``atr_part``
+     - placement
+     - +0.27 ns
+     - 0.00 ns
+     - +0.27 ns
+     - not recorded
+     - not recorded
+     - outline 787.92 x 707.28 um, 67%
+     - ``placement.rst``, Floorplan figures, Results at placement
+   * - placement, 2 channels
+     - ``atr_top``
+     - placement
+     - +0.38 ns
+     - 0.00 ns
+     - -0.31 ns
+     - not recorded
+     - not recorded
+     - die 3333.12 x 1527.12 um, 5.09 mm2, utilization not judged
+     - ``placement.rst``, Floorplan figures, Results at placement
+   * - P1
+     - ``atr_part``
+     - detailed route
+     - +0.16 ns (global route)
+     - 0
+     - +0.06 ns
+     - 0
+     - 12,720
+     - 782.88 x 710.64 um, 69.0%
+     - ``routing.rst``, Results, Decisive runs
+   * - P2
+     - ``atr_part``
+     - GDS, views
+     - +0.22 ns
+     - 0
+     - +0.05 ns
+     - 1 edge, then 0
+     - 0
+     - 782.88 x 710.64 um, 69%
+     - ``routing.rst``, Results, Decisive runs
+   * - T1
+     - ``atr_top``
+     - global route
+     - +0.29 ns (after tree)
+     - 0
+     - +0.10 ns
+     - 9,655 edges
+     - not run
+     - 3312.96 x 1510.32 um, 5.00 mm2
+     - ``routing.rst``, Results, Decisive runs
+   * - T2
+     - ``atr_top``
+     - global route
+     - not recorded
+     - not recorded
+     - not recorded
+     - 1,874 edges
+     - not run
+     - as T1
+     - ``routing.rst``, Results, Decisive runs
+   * - T3
+     - ``atr_top``
+     - global route
+     - not recorded
+     - not recorded
+     - not recorded
+     - 1,465 edges
+     - not run
+     - as T1
+     - ``routing.rst``, Results, Decisive runs
+   * - T4
+     - ``atr_top``
+     - global route
+     - not recorded
+     - not recorded
+     - not recorded
+     - 107 edges
+     - not run
+     - as T1
+     - ``routing.rst``, Results, Decisive runs
+   * - T5
+     - ``atr_top``
+     - GDS
+     - +0.53 ns
+     - 0
+     - +0.06 ns
+     - 16 edges, with free tracks
+     - 0
+     - 3333.12 x 1527.12 um, 5.09 mm2
+     - ``routing.rst``, Results, Decisive runs
+   * - R3
+     - ``atr_part``
+     - GDS
+     - +0.27 ns
+     - 0
+     - +0.08 ns
+     - 0
+     - 0
+     - as P2
+     - ``routing.rst``, Results, Decisive runs
+   * - R3
+     - ``atr_top``
+     - GDS
+     - +0.40 ns
+     - 0
+     - +0.004 ns
+     - 34 edges with free tracks
+     - 0
+     - as T5
+     - ``routing.rst``, Results, Decisive runs
+   * - R4
+     - ``atr_part``
+     - GDS, sign-off slack and electrical
+     - +0.203 ns (sign-off)
+     - 0
+     - +0.038 ns (sign-off)
+     - 0
+     - 0
+     - 787.92 x 707.28 um
+     - ``routing.rst``, Results, Decisive runs
+   * - R4
+     - ``atr_top``
+     - GDS, sign-off slack and electrical
+     - +0.188 ns (sign-off)
+     - 0
+     - +0.007 ns (sign-off)
+     - 20 edges with free tracks
+     - 0
+     - not recorded
+     - ``routing.rst``, Results, Decisive runs
+   * - R5
+     - ``atr_part``
+     - GDS, sign-off slack and electrical
+     - +0.25 ns (+0.257 ns sign-off)
+     - 0
+     - +0.06 ns (+0.047 ns sign-off)
+     - 0
+     - 0
+     - 787.92 x 707.28 um at 68.6%
+     - ``routing.rst``, Results, Clock trees
+   * - R5
+     - ``atr_top``
+     - GDS, sign-off slack and electrical
+     - +0.59 ns (+0.276 ns sign-off)
+     - 0
+     - +0.04 ns (+0.048 ns sign-off)
+     - 12 edges with free tracks
+     - 0
+     - 3333.12 x 1527.12 um
+     - ``routing.rst``, Results, Clock trees
+   * - R6
+     - ``atr_part``
+     - GDS, sign-off slack, routing, grid, power and IR
+     - +0.34 ns (+0.325 ns sign-off)
+     - 0
+     - +0.12 ns (+0.106 ns sign-off)
+     - 1
+     - 0
+     - 787.92 x 707.28 um at 69.7%
+     - ``routing.rst``, Results, Decisive runs
+   * - R6
+     - ``atr_top``
+     - GDS, sign-off slack, routing, grid, power and IR
+     - +0.59 ns (+0.245 ns sign-off)
+     - 0
+     - +0.18 ns (+0.075 ns sign-off)
+     - 43 edges with free tracks
+     - 0
+     - 3333.12 x 1527.12 um
+     - ``routing.rst``, Results, Decisive runs
+   * - ``flow_atr_part``
+     - ``atr_part``
+     - sign-off slack and electrical, PASS (layout of R5)
+     - +0.25708 ns
+     - not recorded
+     - +0.046632 ns
+     - not recorded
+     - not recorded
+     - not recorded
+     - ``routing.rst``, Sign-off
+   * - ``flow_atr_top``
+     - ``atr_top``
+     - sign-off slack and electrical, PASS (layout of R5)
+     - +0.27637 ns
+     - not recorded
+     - +0.047915 ns
+     - not recorded
+     - not recorded
+     - not recorded
+     - ``routing.rst``, Sign-off
+   * - ``part_full``
+     - ``atr_part``
+     - whole sign-off, failed gatesim, power and IR (first routed layout)
+     - not recorded
+     - not recorded
+     - not recorded
+     - not recorded
+     - not recorded
+     - not recorded
+     - ``signoff.rst``, Partition, run ``part_final2``
+   * - ``top_full``
+     - ``atr_top``
+     - whole sign-off, passed through LVS, DRC with the extra rules stopped after an hour (layout of R5)
+     - not recorded
+     - not recorded
+     - not recorded
+     - not recorded
+     - not recorded
+     - 5 mm2 die (``signoff.rst``, text)
+     - ``signoff.rst``, The top's first whole run
+   * - ``pd_part``
+     - ``atr_part``
+     - sign-off slack, routing, antenna, grid, power, IR and LVS, PASS (layout of R6)
+     - +0.32488 ns
+     - not recorded
+     - +0.10605 ns
+     - not recorded
+     - not recorded
+     - not recorded
+     - ``routing.rst``, Sign-off
+   * - ``pd_top``
+     - ``atr_top``
+     - sign-off slack, routing, grid, power and IR, PASS (layout of R6)
+     - +0.24455 ns
+     - not recorded
+     - +0.074543 ns
+     - not recorded
+     - not recorded
+     - not recorded
+     - ``routing.rst``, Sign-off
+   * - ``part_final2``
+     - ``atr_part``
+     - whole sign-off, SIGNOFF PASS
+     - +0.325 ns
+     - not recorded
+     - +0.106 ns
+     - not recorded
+     - 0
+     - 69.7% (371,970 um2 of cells)
+     - ``signoff.rst``, Partition, run ``part_final2``
+   * - ``top_final2``
+     - ``atr_top``
+     - whole sign-off, SIGNOFF PASS
+     - +0.245 ns
+     - not recorded
+     - +0.075 ns
+     - not recorded
+     - 0
+     - not recorded
+     - ``signoff.rst``, Top, run ``top_final2``
+
+Closure runs
+============
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - level
+     - stage reached
+     - setup WNS
+     - setup TNS
+     - hold WNS
+     - global-route overflow
+     - router DRC count
+     - area
+     - record
+   * - The rows of the closure runs follow.
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+     -
