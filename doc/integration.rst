@@ -2,66 +2,187 @@
 Integration notes
 =================
 
-Arucas-ATR is delivered as one hard block, ``atr_top``, 3333.12 x 1527.12 um,
-with four hardened copies of ``atr_part`` and 8 table SRAMs inside. These
-notes say what the SoC must provide and what it gets. Ports and registers are
-specified in ``interface.rst``.
+Arucas-ATR reaches the SoC as one hard block, ``atr_top``, 3333.12 x
+1527.12 um (5.09 mm2). It holds four hardened copies of ``atr_part`` in a row
+along its south edge and 8 table SRAMs in its north strip, and it tracks 8
+carriers (``CHANNELS_PER_PART`` = 2). Both levels pass the whole sign-off run
+(``part_final2``, ``top_final2``), but the block is not signed off, because
+two of the project's own checks still fail (see Open items). We therefore
+hand off from the best routed layouts, which are those that the flow builds
+from the checkout, today the layouts of run R6 in ``runs/routing.rst``.
 
-Views
-=====
+Ports and registers are specified in *Arucas-ATR interfaces*, and the
+floorplan, clocking and grid are derived in *Arucas-ATR design plan*. These
+notes cover what the SoC must provide and what it gets.
 
-``make views`` writes the hand-off set into ``build/views/`` for each level.
+Hand-off views
+==============
+
+``make views`` rebuilds both levels from the checkout through GDS and the
+partition abstract, then writes the views of each level into
+``build/views/LEVEL/`` (``LEVEL`` is ``atr_top`` or ``atr_part``). The SoC
+needs the ``atr_top`` set. The ``atr_part`` set is there for hierarchical and
+flat analysis.
 
 .. list-table::
    :header-rows: 1
 
-   * - file
-     - contents
-   * - ``LEVEL.gds``
-     - routed layout, with the partition and SRAM layouts merged in at the top
-   * - ``LEVEL.lef``
-     - abstract: pins, obstructions on Metal1 to Metal5, supply pins
-   * - ``LEVEL_MODE_CORNER.lib``
-     - timing model for ``func`` at slow, typ and fast and for ``shift`` at
-       slow and fast, each written in a session with that corner alone
-   * - ``LEVEL.v``
-     - final netlist with the stitched scan chains
-   * - ``LEVEL.spef``
-     - parasitics extracted by the flow with the kit's rules
-   * - ``LEVEL_MODE_CORNER.sdc``
-     - the mode's constraints with every budget resolved to a number
+   * - view
+     - source
+   * - routed GDS
+     - the flow's final layout, with the partition and SRAM layouts merged in
+       at the top
+   * - LEF abstract
+     - written from the routed database (pins, supply pins, obstructions)
+   * - netlist
+     - the final netlist with the stitched scan chains
+   * - Liberty timing model
+     - one per mode and corner (``func`` at slow, typ and fast, ``shift`` at
+       slow and fast), each written in a session that loads that corner alone
+   * - constraints
+     - the committed SDC of each mode as the timer writes it, with every budget
+       resolved to a number
+   * - SPEF
+     - the flow's single extraction with the kit's rules, which serves every
+       timing corner
+   * - rule-check report
+     - the manufacturability rule check on the level's routed database, copied
+       whatever its verdict
+   * - manifest
+     - every file with its kind, mode and corner, size, SHA-256 and the commit
+       it was built from, and the verdict line of the rule check
 
 The timing models are written without the port driver, since a driver in the
-model would be counted into every arc from the clock port.
+model would be counted into every arc from the clock port. They carry the
+block's clock insertion delay in their arcs.
 
-Clocks
-======
+The accuracy of the models is measured by timing the top with the partitions
+as their Liberty models, the way the top's sign-off sees them, and again flat
+with the linked partition netlists, in ``func`` and ``shift`` at the slow and
+fast corners. The slack of every endpoint that both sessions share is
+compared, and ``make views`` puts the result in
+``build/views/model_accuracy.txt``. The largest difference in endpoint slack
+is **[X ns, to be filled in]** and the mean **[Y ns]** (run
+**[name of the run]**).
 
-``clk`` is the only clock input. The AXI4-Lite port runs on ``axi_clk``, which
-the block derives from ``clk`` with a clock gate, so the SoC's own 77.5 MHz
-AXI clock must be edge-aligned with ``clk`` and the SoC must drive
-``axi_phase``:
+Clocks and ``axi_phase``
+========================
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - source
+     - ``func``
+     - ``shift``
+   * - ``clk``
+     - port ``clk``
+     - 6.451 ns (155 MHz)
+     - 40 ns (25 MHz)
+   * - ``axi_clk``
+     - clock gate ``u_axi_cg`` inside the block
+     - 12.902 ns, rising at every other ``clk`` edge
+     - not defined, the gate is open
+
+``clk`` is the only clock input, and no clock is asynchronous. The AXI4-Lite
+port runs on ``axi_clk``, which the block gates from ``clk``, so the SoC's own
+77.5 MHz AXI clock must be derived from ``clk`` and edge-aligned with it. The
+SoC tells the block where its AXI edges fall with ``axi_phase``, a ``clk``
+input with the 2.6 ns input budget of the samples.
 
 - ``axi_phase`` is high in the ``clk`` cycle two cycles before each rising
-  edge of the SoC's AXI clock and low in the other cycles;
-- the block registers it and opens its gate for the ``clk`` edge that
-  coincides with the SoC's AXI edge.
+  edge of the SoC's AXI clock and low in the other cycles. With a free-running
+  AXI clock it is therefore high in every ``clk`` cycle that starts at an AXI
+  rising edge.
+- The block registers it once and opens ``u_axi_cg`` for the ``clk`` edge
+  that coincides with the SoC's AXI edge. With ``axi_phase`` high in the cycle
+  that starts at ``clk`` edge ``2m - 2``, ``axi_clk`` rises at edge ``2m``.
+- The register has no reset, so ``axi_clk`` keeps running through both
+  resets. The SoC must keep driving ``axi_phase`` during a core reset, because
+  the front end answers accepted transfers at ``axi_clk`` edges.
 
 If ``axi_phase`` stays high, ``axi_clk`` runs at 155 MHz and the front end
-takes every beat that the master holds for two ``clk`` cycles twice. If it
-stays low, the AXI port is stopped. In scan mode the gate is open.
+takes every beat that the master holds for two ``clk`` cycles twice. The AXI
+paths are not timed at that rate. If it stays low, the AXI port is stopped.
+With ``scan_mode`` high, ``u_axi_cg`` is open whatever ``axi_phase`` does.
+
+The port budgets count from the mean clock arrival at the block's registers, so
+the SoC's tree must be balanced against that arrival. At the top, sign-off
+reports a clock latency of 2.953 ns and 0.540 ns of skew over the top's own
+registers (``top_final2``). Over every register of the block
+``checks/skew.tcl`` reads 3.44 ns from the ``clk`` pin to the latest one and
+0.646 ns of skew on the same layout, against limits of 5.1 ns and 0.8 ns.
 
 Resets
 ======
 
-``rst_n`` and ``rst_axi_n`` are asynchronous, active low, and are synchronized
-inside on both edges, so ``clk`` must run for a reset to act. A reset takes
-effect four ``clk`` edges after the port goes low (two for the request that
-stops the AXI port, two more for the reset itself) and ends four edges after
-the port goes high. Hold each reset low for at least four ``clk`` cycles.
+``rst_n`` resets the core domain and ``rst_axi_n`` the AXI front end. Both are
+asynchronous and active low, and each passes through its own two-flop
+synchronizer on ``clk`` that times assertion and release alike. Every internal
+reset therefore asserts and releases at ``clk`` edges, and ``clk`` must run for
+a reset to act or to end.
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - ``clk`` edges after the port falls or rises
+   * - reset request (the front end stops taking transfers)
+     - 2
+   * - domain reset at the top
+     - 4
+   * - partition registers, core reset only (the top's copy and the
+       partition's own stage)
+     - 6
+
+The port is sampled only at ``clk`` edges. A pulse shorter than one ``clk``
+period can fall between two edges and be missed, while one of two periods is
+always taken. The ports have no timing against ``clk`` outside the block.
+Inside, each has a 6.451 ns bound to the first stage of its synchronizer and
+no hold check.
+
+A core reset alone (``rst_n``) does the following.
+
+- From the request on, the front end drops ``axi_awready``, ``axi_wready``
+  and ``axi_arready`` at its next ``axi_clk`` edge and accepts nothing new. A
+  transfer that it has accepted and not yet answered is answered with SLVERR
+  and read data 0.
+- Two edges later every core register returns to its reset value, the
+  partitions' included. ``CTRL.RUN`` clears, so the channels stop, and sample
+  pairs that arrive during the reset are dropped and not counted. A merged
+  error whose sequence is under way is dropped, and ``err_az``, ``err_el``
+  and ``err_quality`` read 0.
+- The table contents are kept. A table write answered with SLVERR was done
+  completely or not at all. The SoC must load the configuration again and set
+  ``RUN`` after the reset.
+
+An AXI reset alone (``rst_axi_n``) does the following.
+
+- From the request on, the front end passes no new transfer to the core. Two
+  edges later every AXI register clears, so ``axi_bvalid``, ``axi_rvalid`` and
+  the ready outputs go low.
+- Configuration, tables and channels are untouched. A transfer that the core
+  has already started is completed there, but its response is lost, so the
+  SoC's master must be reset with ``rst_axi_n`` or must drop the transfer.
+
+After either reset the front end accepts transfers again at the first
+``axi_clk`` edge at which neither the request nor the reset of either domain is
+asserted. A transfer presented in the first ``axi_clk`` cycle after the reset
+ends is never answered with data or a response from before the reset. The
+full rules are in *Arucas-ATR interfaces*, section Resets.
+
+With ``scan_mode`` high, both synchronizers, the top's copy of the core reset
+and each partition's local stage pass the reset port straight through, so the
+flop resets follow the ports directly.
 
 Port timing
 ===========
+
+Every top port ends at, or starts from, a register of the block. The budget is
+the delay the SoC may use outside the block, counted from the clock edge at
+the register whose arrival is nearest the mean. Every port also has a minimum
+of 0 ns, so the SoC must not change an input before that edge, and the block
+does not change an output before it.
 
 .. list-table::
    :header-rows: 1
@@ -69,64 +190,289 @@ Port timing
    * - ports
      - edge
      - clock
-     - budget outside the block
-   * - ``samp_*``
+     - ``func`` budget
+     - ``shift`` budget
+   * - ``samp_data[47:0]``, ``samp_valid``
      - west
      - ``clk``
-     - 2.6 ns input delay
+     - 2.6 ns in
+     - 10 ns in
    * - ``axi_phase``
      - north
      - ``clk``
-     - 2.6 ns input delay
-   * - ``err_*``
+     - 2.6 ns in
+     - 10 ns in
+   * - ``err_az``, ``err_el``, ``err_quality``, ``err_valid``
      - north
      - ``clk``
-     - 2.9 ns output delay
-   * - ``axi_*``
+     - 2.9 ns out
+     - 10 ns out
+   * - ``axi_*`` (AXI4-Lite)
      - north
      - ``axi_clk``
-     - 6.4 ns input and output delay
-   * - ``clk``, ``rst_n``, ``rst_axi_n``
+     - 6.4 ns in, 6.4 ns out
+     - 10 ns each way
+   * - ``rst_n``, ``rst_axi_n``
+     - north
+     - asynchronous
+     - none (see Resets)
+     - 10 ns in
+   * - ``clk``
      - north
      -
      -
-   * - ``scan_*``
+     -
+   * - ``scan_mode``, ``scan_en``, ``scan_in``, ``scan_out``
      - south
-     - ``clk`` in shift (25 MHz)
+     - ``clk``
+     - 1.613 ns each way, idle
+     - 10 ns each way
+
+The ``shift`` budgets and the idle scan budgets in ``func`` are 25% of the
+``clk`` period. Timing is closed at the slow corner (1.08 V, 125 C) for setup
+and at the slow and fast corners for hold, with 5% OCV, 0.2 ns of setup and
+0.05 ns of hold uncertainty. Every input is driven by ``sg13g2_buf_4`` and
+every port loaded with 20 fF in sign-off, so the SoC's drivers must be no
+weaker and its loads no larger. On these terms the top closes with +0.245 ns
+of setup and +0.075 ns of hold slack (``top_final2``).
+
+Signal pins lie on Metal2 on the north and south edges and on Metal3 on the
+west edge, at least 0.96 um apart. On the north edge the clock, the resets and
+``axi_phase`` come first from the west, then ``err_*``, then ``axi_*``, which
+end 40 um short of the keep-out. The LEF abstract gives every position.
+
+Inside the block, the partition pins carry budgets derived from the top's
+floorplan (``constraints/atr_part_ports.tcl``). They hold for the partition's
+own sign-off and for any timing of the block through the partition models.
+
+.. list-table::
+   :header-rows: 1
+
+   * - partition pins
+     - faces
+     - ``func`` budget
+   * - ``rst_n``, ``samp_*``, ``cfg_valid``, ``cfg_write``, ``cfg_addr``,
+       ``cfg_wdata``
+     - the top's band, at most about 0.3 mm away
+     - 1.2 ns in
+   * - ``cfg_rdata``, ``cfg_rvalid``
+     - the top's band
+     - 1.2 ns out
+   * - ``res_chan``
+     - the back end, 1 to 3 mm away
+     - 2.0 ns in
+   * - ``res_valid``, ``res_corr_*``, ``res_pwr_*``, ``res_locked``, ``pos_*``
+     - the back end
+     - 2.0 ns out
+   * - ``scan_*``
+     -
      - 25% of the period each way
 
-Budgets count from the mean clock arrival at the block's port registers, so
-the SoC's clock must reach ``clk`` with its insertion delay balanced against
-the SoC's own registers. The block's insertion delay is about 3.5 ns from the
-``clk`` pin to the latest register (``checks/skew.tcl`` on the routed layout),
-against the 5.1 ns limit.
+In ``shift`` every partition pin has 25% of the period each way.
 
-Power and routing
-=================
+Power
+=====
 
-- Supplies ``VDD`` and ``VSS``; the block's supply pins are its TopMetal2
-  straps. TopMetal1 and TopMetal2 carry power, and Metal5 also carries power
-  over the SRAMs.
-- Signals use Metal1 to Metal5. One Metal5 track in four, at every fourth
-  track from the die's bottom edge (a pitch of 1.68 um), is kept empty for the
-  SoC's own routing over the block.
-- The square at the northeast corner, 509.04 um on a side, holds no cell and
-  no routing on Metal1 to Metal5; it is kept for the SoC's process monitor.
-- The static IR-drop share of the block is 2.0% at its own level and 1.0% in
-  each partition.
+The block has one supply domain, ``VDD`` and ``VSS``. The SRAMs' array and
+periphery supplies are joined to them inside. The supply pins are the top's
+TopMetal2 straps. They run horizontally across the full width of the block,
+2.2 um wide, ``VDD`` and ``VSS`` alternating every 37.8 um, so each net
+repeats every 75.6 um (``flow/scripts/pdn_top.tcl``). The SoC's grid joins
+them on TopMetal2, by continuing them at the east and west edges or by straps
+of its own laid on them. TopMetal1 and TopMetal2 carry only power over the
+block, so the SoC routes no signal there.
+
+Under its pins the block has a TopMetal1 and TopMetal2 mesh at the same pitch.
+The partitions bring their supplies up to TopMetal1 pins that run their full
+height, and the top's TopMetal2 reaches them from above
+(``flow/scripts/pdn_part.tcl``). At both levels Metal4 straps under every
+TopMetal1 stripe tie the Metal1 rails together, and the Via4 and TopVia1
+stacks stand only between reserved Metal5 tracks. Over the SRAMs, 1.0 um
+Metal5 straps fill the room between reserved tracks and cross the macros'
+Metal4 supply pins.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - static IR drop
+     - share in the plan
+     - power on the workload
+     - run
+   * - ``atr_part``
+     - 0.086%
+     - 1.0%
+     - 21.9 mW
+     - ``part_final2``
+   * - ``atr_top``
+     - 0.100%
+     - 2.0%
+     - 98.7 mW, partitions included
+     - ``top_final2``
+
+Both drops were analysed with ideal supplies at the level's pins. Power is the
+typical corner on the testbench's sustained workload.
+
+Reserved Metal5 tracks and the keep-out
+=======================================
+
+One Metal5 track in four is kept free for the SoC's routing over the block.
+Metal5 runs horizontally on a 0.42 um pitch from the bottom edge of the die,
+so the reserved tracks lie at y = 1.68 k um for k = 1 to 908 over the full
+width (``flow/scripts/power_vias.tcl``, ``flow/scripts/floorplan.py``). Each
+track is blocked with the width of a minimum Metal5 wire (0.20 um), and no
+shape of the block, supply included, comes closer than the minimum spacing
+(0.21 um) to it. The SoC may therefore route a minimum-width Metal5 wire on
+each reserved track. A wider wire there is not covered by the block's
+spacing. Macros and partitions sit on a 1.68 um grid, so the tracks of the
+partitions line up with those of the top. The three tracks between two
+reserved tracks belong to the block.
+
+The keep-out is a 509.04 um square at the northeast corner (x = 2824.08 to
+3333.12 um, y = 1018.08 to 1527.12 um), a third of the block's height rounded
+up to the 1.68 um grid. It holds no cell and no shape of the block on Metal1
+to Metal5, and is kept for the SoC's process monitor. The block's TopMetal1
+and TopMetal2 power straps do cross it. The SoC reaches the square across the
+block's north and east edges.
+
+Manufacturability rule check
+============================
+
+The SoC's yield rules tighten the kit's rules, and the block applies them at
+both levels. ``checks/rules.py`` reads a level's routed DEF with the kit's LEF
+(at the top also the SRAM LEF and the partition abstract) and counts each rule
+apart. The report that ``make views`` copies is its output.
+
+The clock tree is traced from the ``clk`` port through buffers, inverters,
+delay cells and clock gates. A net that drives a buffer, inverter or delay
+cell, or at the top a partition's ``clk`` pin, is a trunk net. A net that
+drives only registers, macros and clock gates is a leaf net, which no rule
+checks.
+
+.. list-table::
+   :header-rows: 1
+
+   * - rule
+     - what the check counts
+   * - trunk layers
+     - every shape of a trunk net that is not on the two highest signal layers
+       of its level (Metal3 and Metal4 in a partition, Metal4 and Metal5 at the
+       top). Wire within the pin access defined in *Arucas-ATR design plan*,
+       section Manufacturability rules, is exempt.
+   * - trunk spacing
+     - every other shape on the trunk layers (signal wire, supply strap or
+       via, port, macro pin) closer than twice the default spacing (0.42 um)
+       to a trunk. On Metal5 every reserved track counts as a minimum-width
+       wire.
+   * - padding
+     - every cell with five or more signal or clock pins that has anything but
+       fill (``sg13g2_fill_*``) in the site on either side
+   * - reserved Metal5
+     - every Metal5 shape of any net, supply included, within the minimum
+       spacing of a minimum-width wire on a reserved track
+
+.. list-table:: Counts on the R6 layouts (``runs/routing.rst``)
+   :header-rows: 1
+
+   * - level
+     - trunk layers
+     - trunk spacing
+     - padding
+     - reserved Metal5
+   * - ``atr_part``
+     - 0
+     - 34
+     - 0
+     - 0
+   * - ``atr_top``
+     - 308
+     - 60
+     - 0
+     - 0
+
+Padding and the reserved tracks are clean at both levels. The trunk counts
+are open (see Open items).
 
 Scan
 ====
 
-The block has ``4 * SCAN_CHAINS_PART + SCAN_CHAINS_TOP`` = 15 chains on the
-south edge: bits 0 to 11 are the partitions' (three each, ``u_part0`` first)
-and bits 12 to 14 the top's. Each chain has at most 893 flops. Shift mode
-needs ``scan_mode`` and ``scan_en`` high: every clock gate is then open and
-every reset distribution point passes its reset port straight through. In
-functional mode both must be low.
+The block has 15 scan chains, ``SCAN_CHAINS_PART`` = 3 in each partition and
+``SCAN_CHAINS_TOP`` = 3 of the top's own (``rtl/atr_pkg.sv``). Each
+partition's chains stay inside it. The flops are swapped to scan flops after
+the floorplan and stitched by location after a first global placement, and
+each chain meets its ports through buffers of its own.
 
-Sizing
-======
+.. list-table::
+   :header-rows: 1
 
-The block tracks ``4 * CHANNELS_PER_PART`` carriers. The parameter is 2 in
-this delivery (8 carriers); see ``runs/sizing.rst`` for why.
+   * - ``scan_in``, ``scan_out`` bits
+     - chains of
+     - flops per chain
+     - pins on the south edge
+   * - ``[3p + 2 : 3p]``, ``p`` = 0 to 3
+     - partition ``p`` (``u_part0`` to ``u_part3``)
+     - 893
+     - under that partition, from 30% to 70% of its width
+   * - ``[14:12]``
+     - the top
+     - at most 819
+     - in the channel between ``u_part1`` and ``u_part2``, with ``scan_mode``
+       and ``scan_en``
+
+The lengths are those of ``checks/scanshift.py`` on the R6 layouts, against
+the limit of 1,000 flops. The chain order and the polarity of each chain are
+given by the final netlist in the views. The flow writes no scan DEF.
+
+Shift protocol:
+
+- ``scan_mode`` is static and high for the whole test. It opens ``u_axi_cg``
+  and bypasses every reset distribution point.
+- ``scan_en`` high shifts. It selects the scan data in every flop and opens
+  every other clock gate through its test enable. ``scan_en`` low with
+  ``scan_mode`` high captures, and the clock gates apart from ``u_axi_cg``
+  then follow their functional enables.
+- ``rst_n`` and ``rst_axi_n`` must stay high throughout, because with
+  ``scan_mode`` high a low reset port clears the flops at once.
+- ``clk`` runs at 25 MHz at most. ``scan_in`` is taken at rising edges and
+  may arrive up to 10 ns after the edge, and ``scan_out`` is valid from 10 ns
+  before the next edge (25% of 40 ns each way).
+- In functional mode ``scan_mode`` and ``scan_en`` must be tied low.
+
+``checks/scanshift.py`` shifts 0101, 0011, all-zero and all-one patterns
+through every chain of both final netlists in a gate-level simulation from an
+unknown state, with this protocol, and passes on the R6 layouts.
+
+Open items
+==========
+
+The two items in ``signoff/pending`` keep the block from sign-off:
+
+- Flat timing (``checks/flat.tcl``) fails hold in ``shift`` at the first
+  stage of both reset synchronizers, by 0.076 ns at the slow corner and
+  0.049 ns at the fast one (R6). Flat timing counts the port budget from a
+  mean clock arrival that includes the partitions' registers, which the top's
+  own timing does not see. The same layout passes flat timing in ``func``
+  with +0.030 ns of setup and +0.017 ns of hold slack.
+- The manufacturability rule check fails both levels on the clock trunks
+  (R6). At the top 308 trunk shapes lie below the trunk layers and 60 shapes
+  are closer than twice the spacing, 8 of them a trunk beside a reserved
+  Metal5 track, so an SoC wire there would be closer than the rule allows.
+  The partition's 34 spacing violations are wire ends next to a pin, where the
+  router narrows the spacing to reach the pin.
+
+Further limits of this hand-off:
+
+- The timing model's accuracy against flat timing is to be quoted from the
+  ``make views`` run (see Hand-off views).
+- The top's sign-off times ``shift`` with the partition's functional models,
+  since its configuration takes one model per corner.
+- The top's DRC ran with the kit's main rules only (``top_final2``), because
+  the extra rules took over an hour on the 5 mm2 die. The partition passed
+  the main and the extra rules (``part_final2``).
+- ``flow/scripts/views.tcl`` writes the top's abstract with every occupied
+  layer blocked over the whole outline, so as written it covers the reserved
+  Metal5 tracks and the keep-out too. Until the abstract opens them, the SoC
+  cannot use either from the LEF.
+- The plan's IR-drop shares of 1.0% in a partition and 2.0% at the top take
+  the whole 3% limit of the specification, which leaves no share for the
+  SoC's grid up to the TopMetal2 pins. The measured drops add up to 0.19%.
