@@ -380,7 +380,8 @@ CHANNELS_PER_PART``.
 AXI4-Lite behaviour
 ===================
 
-The front end holds at most one transfer at a time.
+The front end holds at most one transfer at a time. Below, A is the ``axi_clk``
+edge at which a transfer is accepted.
 
 - A write is accepted when ``axi_awvalid`` and ``axi_wvalid`` are both high:
   ``axi_awready`` and ``axi_wready`` are high together for one ``axi_clk``
@@ -398,40 +399,150 @@ The front end holds at most one transfer at a time.
   after the valids are first seen, and the transfer is accepted at the next
   edge if the valids are still high. ``axi_awready`` and ``axi_wready`` are
   one register.
-- A write with some strobes low to a channel register reads the register
-  over the partition's bus, merges the strobed bytes and writes the whole word
-  back, so its response comes a few cycles later than that of a full write.
-  No response time is specified.
-- A ``CTRL.RUN`` write acts at the sample counter before its response is
-  given.
+- A ``CTRL.RUN`` write acts on the pairs taken from edge A + 2 on.
+
+Response times
+--------------
+
+Times are counted in ``clk`` cycles from edge A. The register file finishes
+the transfer ``d`` cycles after A, and ``axi_bvalid`` or ``axi_rvalid`` rises
+at the first ``axi_clk`` edge after edge A + ``d``. At the normal phase, with
+``axi_clk`` at every other ``clk`` edge, that is ``2 * floor(d / 2) + 2``
+cycles after A. With ``axi_phase`` held high it is ``d + 1`` cycles, and while
+the AXI clock is stopped the response waits for its next edge.
+
+.. list-table::
+   :header-rows: 1
+
+   * - target
+     - access
+     - ``d``
+     - response at the normal phase, cycles (AXI edges)
+   * - global register, any decode error
+     - write, read
+     - 1
+     - 2 (1)
+   * - channel ``FREQ``, ``CTRL`` or ``LOCK_MIN``, all four strobes set
+     - write
+     - 1
+     - 2 (1)
+   * - channel ``FREQ``, ``CTRL`` or ``LOCK_MIN``, any strobe low
+     - write
+     - 4
+     - 6 (3)
+   * - channel ``STATUS``
+     - write
+     - 1
+     - 2 (1)
+   * - any channel register
+     - read
+     - 4
+     - 6 (3)
+   * - table word
+     - write
+     - 5
+     - 6 (3)
+   * - table word
+     - read
+     - 7
+     - 8 (4)
+   * - table word, accepted at edge L + 2
+     - write, read
+     - 7, 9
+     - 8, 10 (4, 5)
+   * - table word, accepted at edge L + 3
+     - write, read
+     - 6, 8
+     - 8, 10 (4, 5)
+
+L is the edge that takes a period's last pair while ``RUN`` is 1, at which the
+back end's table reads are timed (see the shared resources below). The times
+hold for every transfer that no reset meets. A transfer cut by a core reset is
+answered with SLVERR at its time in the table or earlier, and one cut by an AXI
+reset is not answered.
+
+A read returns a global register as it stands after edge A, a channel register
+as it stands after edge A + 2, and a table word as the SRAM holds it at edge
+A + 4 (later by the wait above).
+
+Channel register writes
+-----------------------
+
+A write to ``FREQ``, ``CTRL`` or ``LOCK_MIN`` of a channel with all four
+strobes set is passed to the partition as one register bus write in the cycle
+after edge A + 1, and the register holds the new value from edge A + 2.
+
+With any strobe low, all four included, the register file first reads the
+register over the partition's bus (``cfg_rvalid`` from edge A + 3), puts the
+strobed bytes of ``axi_wdata`` into the old value and writes the whole word
+back in the cycle after edge A + 4. The register holds the merged value from
+edge A + 5. Bytes whose strobe is low keep their value, reserved bits stay 0,
+and a write with no strobe set leaves the register as it was. Nothing else
+changes the register between its read and its write. Both kinds are answered
+OKAY.
+
+A write to ``STATUS`` is never passed to the partition, whatever its strobes.
 
 Shared resources
 ================
 
-Tables: interpolator and AXI
-----------------------------
+Tables: back end and AXI
+------------------------
 
-The back end reads each table on two consecutive cycles per period, when the
-snapshots arrive (``pos_valid``), and keeps both words in the table's hold
-registers. An AXI access to a table waits while that table is being read by
-the back end, at most three cycles; it is never lost or refused.
+The back end reads each table on two consecutive cycles per period and keeps
+both words in the table's hold registers. Its SRAM reads are at edges L + 6
+(the snapshot's index) and L + 7 (the next word), and it holds every table in
+the cycles after edges L + 4 and L + 5, in which no AXI access can start. An
+AXI access accepted at edge A reaches the SRAM at edge A + 4 when it need not
+wait. With ``RUN`` at 0 the back end reads no table.
 
-- An AXI write whose SRAM write happens before the back end's read of the
-  same word is seen by that period's interpolation. One that is waiting when
-  the back end's read starts is performed after it, and is seen from the next
-  period on.
-- An AXI read returns the word as the SRAM holds it when the read is
-  performed, including every earlier accepted write.
-- The back end's reads never disturb an AXI transfer's data, and AXI reads
-  never change the hold registers.
+- An access accepted at edge L + 2 waits 2 cycles and one accepted at L + 3
+  waits 1 cycle, so both reach the SRAM at edge L + 8. Every other access
+  waits for nothing. No access is lost or refused.
+- A table write accepted at or before edge L + 1 is in the SRAM before the back
+  end's reads and is seen by that period's interpolation. One accepted at
+  L + 2 or later is seen from the next period on.
+- An AXI read returns every earlier accepted write. The back end's reads never
+  disturb an AXI transfer's data, and AXI reads never change the hold
+  registers.
 
-Configuration writes in mid-period
-----------------------------------
+Registers
+---------
 
-See the shadow rule under the register map. A write to ``DEC_RATIO``,
-``INT_PERIOD`` or ``FREQ`` that has been answered by ``axi_bvalid`` before the
-period's last pair reaches the port acts from the next period; a write
-answered later may act from the next period or the one after.
+- ``LOCK_STATUS`` changes at the edge that raises ``err_valid`` and
+  ``PERIOD_COUNT`` at the next edge. A read accepted at the edge that raises
+  ``err_valid`` therefore returns the new flags and the old count, and one
+  accepted later returns both new.
+- ``STATUS`` is read as it stands after edge A + 2, whichever ``dec`` pair
+  the channel is processing then.
+- A channel register write or read and the partition's answer to ``res_chan``
+  use separate ports and never delay each other. ``FREQ``, ``CTRL`` and
+  ``LOCK_MIN`` act on the channel, never on the hold registers that the back
+  end is reading.
+
+Configuration writes against the period boundary
+------------------------------------------------
+
+``DEC_RATIO`` and ``INT_PERIOD`` load their shadows at edge L + 1 and every
+channel's ``FREQ`` at edge L + 3. A write acts from the next period when the
+register has its new value before the load edge, that is when the write is
+accepted at or before the edge below. A write accepted later acts from the
+period after.
+
+.. list-table::
+   :header-rows: 1
+
+   * - register
+     - accepted at or before
+   * - ``DEC_RATIO``, ``INT_PERIOD``
+     - L - 1
+   * - ``FREQ``, all four strobes set
+     - L
+   * - ``FREQ``, any strobe low
+     - L - 3
+
+A write answered by ``axi_bvalid`` before edge L therefore always acts from the
+next period.
 
 Resets
 ======
