@@ -51,8 +51,13 @@ Testbench
 ports. It reads the clock period from ``+period_ns``, drives ``axi_phase`` for
 a 77.5 MHz AXI clock, and checks every merged error against the case's
 expected values, the AXI protocol and the reset rules of ``interface.rst`` in
-every cycle. ``bash tb/run_bench.sh`` runs all runs in Verilator (about
-1.2 s); sign-off runs the same list from ``design.json``.
+every cycle. Every AXI transfer is held to its response time in
+``interface.rst``, to the cycle: the bench works out when the register file
+finishes the transfer (a table access accepted two or three edges after a
+period's last pair waits for the back end's reads) and fails on a response at
+any other AXI edge. Only SLVERR may come earlier. ``bash tb/run_bench.sh``
+runs all runs in Verilator (about 1.2 s); sign-off runs the same list from
+``design.json``.
 
 .. list-table::
    :header-rows: 1
@@ -79,16 +84,21 @@ every cycle. ``bash tb/run_bench.sh`` runs all runs in Verilator (about
        mid-traffic, samples dropped during a core reset, an access in the
        first AXI cycle after each reset
    * - ``regs``
-     - identifier, reset values, every decode-error range, strobes, write and
-       read at the same edge, read after write, ``axi_phase`` held high
+     - identifier, reset values, every decode-error range, strobes (partial
+       writes to ``FREQ``, ``CTRL``, ``LOCK_MIN``, ``STATUS`` and
+       ``INT_PERIOD``), write and read at the same edge, read after write,
+       ``axi_phase`` held high (table and partial channel writes included), and
+       in two short runs one table read and one write accepted at each of
+       the two edges after a period's last pair at which an access waits
 
 Sign-off function checks
 ========================
 
-Coverage and gate-level simulation are from the whole run of the partition
-(``build/signoff/part_final``); mutants from the function runs after the
-``weak_locked`` case (top's draw, ``build/signoff/tb_mutants``) and the
-``fast_loop`` case (partition's draw, ``build/signoff/tb4_mutants``):
+The figures are from the function runs with the response-time checks, each
+under ``build/signoff/``: coverage from ``h1_part_coverage``, gate-level
+simulation from ``h1_gatesim`` and ``h1_part_gatesim``, and mutants from
+``h1_mutants`` (top's draw) and ``h1_part_mutants`` (partition's draw). Coverage
+is unchanged from the whole run ``part_final``.
 
 .. list-table::
    :header-rows: 1
@@ -100,27 +110,28 @@ Coverage and gate-level simulation are from the whole run of the partition
    * - coverage
      - 99.5% of lines and 97.8% of branches (limits 90%)
    * - mutants
-     - top's draw 29 of 30 over all modules and 19 of 20 in control logic;
+     - top's draw 29 of 30 over all modules and 20 of 20 in control logic;
        partition's draw 30 of 30 and 19 of 20 (bars 26 and 14)
    * - gatesim
      - every run passes on the synthesized and the final netlists, from three
        random start states and from all ones
 
-Three mutants survive because no port behaviour can show them:
+The mutant ``u_regs.full_write`` stuck at 0 (``rtl/atr_regs.sv``) survived
+the earlier draws, because no write response time was specified. It sends a
+full-strobe channel write through the read-and-merge path of a partial write,
+which writes the same value 4 cycles later, and the bench now fails it on the
+first full channel write (``late response``).
 
-- ``rtl/atr_loop.sv``, the frequency snapshot without reset. The snapshot
-  reaches only the back end, which reads it after a dump that has reloaded
-  it, and a core reset clears the back end and drops any sequence in
+Two mutants survive because no port behaviour can show them:
+
+- ``rtl/atr_loop.sv``, the frequency snapshot without reset (top's draw). The
+  snapshot reaches only the back end, which reads it after a dump that has
+  reloaded it, and a core reset clears the back end and drops any sequence in
   progress, so its reset value never reaches an output.
-- ``rtl/atr_regs.sv``, the test for all four strobes set stuck at 0. A
-  full-strobe channel register write then goes through the read-and-merge path
-  of a partial write. It writes the same value and answers 4 cycles later.
-  The specification bounds no write response time, so no specified behaviour
-  shows it.
-- ``rtl/atr_part.sv``, the partition's sample valid register without reset.
-  It acts only together with the run flag, which the same local reset clears,
-  and both load from their ports at the first edge after the reset, so no
-  port or register read can show the missing reset.
+- ``rtl/atr_part.sv``, the partition's sample valid register without reset
+  (partition's draw). It acts only together with the run flag, which the same
+  local reset clears, and both load from their ports at the first edge after
+  the reset, so no port or register read can show the missing reset.
 
 The project's own checks
 ========================
@@ -164,5 +175,10 @@ What is not covered
   bypass multiplexers are built from gates. Glitches on clocks and resets are
   therefore not checked by equivalence.
 - The value of ``SNAP`` and ``pos_freq`` before the first dump after a reset
-  is not specified, and the write response time of the AXI port is not
-  bounded.
+  is not specified.
+- Some outcomes in ``interface.rst`` are not hit at their boundary edge.
+  Mid-period writes are checked only to act from the next period when answered
+  before the period's last pair, not at the last accepting edge in the table.
+  Table writes that meet the back end's reads write the word's own value, so
+  which period sees them is not checked. No read of ``LOCK_STATUS`` or
+  ``PERIOD_COUNT`` is accepted at the edge that raises ``err_valid``.

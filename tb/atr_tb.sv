@@ -194,6 +194,8 @@ module atr_tb;
     int accept_edge;
     int launch_edge;
     int response_edge;
+    int finish_edge;                  // core done, response due at the next AXI edge
+    bit late;
   } transfer_t;
 
   transfer_t transfers [XFER_MAX];
@@ -245,7 +247,58 @@ module atr_tb;
     return (core_stop_edge != NEVER) && (e > core_stop_edge) && (core_high_edge == NEVER || e <= core_high_edge + 3);
   endfunction
 
+  // RESPONSE TIMES
+  // Cycles from the accepting edge to the edge at which the core has finished.
+  localparam int FINISH_REGISTER = 1;     // global, decode error, full channel write, STATUS write
+  localparam int FINISH_CHANNEL = 4;      // channel read, channel write with a strobe low
+  localparam int FINISH_TABLE_WRITE = 5;
+  localparam int FINISH_TABLE_READ = 7;
+
+  int dump_edge = NEVER;                  // last pair of the latest period while running
+  int table_waits [2][3] = '{default: '{default: 0}};   // table accesses by write and cycles waited
+
+  // The back end reads every table in the cycles after edges L + 4 and L + 5,
+  // so a table access accepted at L + 2 or L + 3 waits for them.
+  function automatic int table_wait(input int accept_edge);
+    if (accept_edge - dump_edge == 2) return 2;
+    if (accept_edge - dump_edge == 3) return 1;
+    return 0;
+  endfunction
+
+  function automatic int finish_cycles(input int id, input int e);
+    logic [31:0] mask;
+    int kind;
+    kind = address_kind(transfers[id].addr, mask);
+    if (kind == KIND_TABLE && transfers[id].write) return FINISH_TABLE_WRITE + table_wait(e);
+    if (kind == KIND_TABLE) return FINISH_TABLE_READ + table_wait(e);
+    if (kind == KIND_DECERR || transfers[id].addr < 16'h1000) return FINISH_REGISTER;
+    if (!transfers[id].write) return FINISH_CHANNEL;
+    if (kind == KIND_RO || transfers[id].strb == 4'hF) return FINISH_REGISTER;
+    return FINISH_CHANNEL;
+  endfunction
+
+  // A response before the due edge is allowed only as SLVERR, when a core reset cut the transfer.
+  task automatic check_response_time(input int id, input int e, input logic valid, input logic [1:0] resp);
+    string what;
+    if (transfers[id].launch_edge != NEVER) return;
+    if (transfers[id].write) what = $sformatf("write to 0x%04h strb %04b", transfers[id].addr, transfers[id].strb);
+    else what = $sformatf("read of 0x%04h", transfers[id].addr);
+    what = $sformatf("%s accepted at edge %0d", what, transfers[id].accept_edge);
+    if (valid && e <= transfers[id].finish_edge && resp != SLVERR) begin
+      fail($sformatf("early response: %s answered at edge %0d, due at the first AXI edge after edge %0d",
+                     what, e, transfers[id].finish_edge));
+    end
+    if (!valid && e > transfers[id].finish_edge && !transfers[id].late) begin
+      transfers[id].late = 1'b1;
+      fail($sformatf("late response: %s not answered at AXI edge %0d, due at the first AXI edge after edge %0d",
+                     what, e, transfers[id].finish_edge));
+    end
+  endtask
+
   task automatic check_accept(input int id, input int e);
+    logic [31:0] mask;
+    transfers[id].finish_edge = e + finish_cycles(id, e);
+    if (address_kind(transfers[id].addr, mask) == KIND_TABLE) table_waits[transfers[id].write][table_wait(e)]++;
     if (transfer_open) fail($sformatf("transfer to 0x%04h accepted at edge %0d while another is open", transfers[id].addr, e));
     if (e <= last_handshake_edge) fail($sformatf("transfer to 0x%04h accepted at the response handshake edge %0d", transfers[id].addr, e));
     transfer_open = 1'b1;
@@ -327,6 +380,7 @@ module atr_tb;
     end else if (checks_armed && old_bvalid && !seen_bready && e > abort_grace_edge) begin
       fail("axi_bvalid high with no write outstanding");
     end
+    if (write_id >= 0 && !write_addressing) check_response_time(write_id, e, axi_bvalid, axi_bresp);
     if (write_id >= 0 && !write_addressing && axi_bvalid) begin
       if (transfers[write_id].launch_edge == NEVER) transfers[write_id].launch_edge = e;
       write_waited++;
@@ -351,6 +405,7 @@ module atr_tb;
     end else if (checks_armed && old_rvalid && !seen_rready && e > abort_grace_edge) begin
       fail("axi_rvalid high with no read outstanding");
     end
+    if (read_id >= 0 && !read_addressing) check_response_time(read_id, e, axi_rvalid, axi_rresp);
     if (read_id >= 0 && !read_addressing && axi_rvalid) begin
       if (transfers[read_id].launch_edge == NEVER) transfers[read_id].launch_edge = e;
       read_waited++;
@@ -470,6 +525,8 @@ module atr_tb;
     transfers[id].accept_edge = NEVER;
     transfers[id].launch_edge = NEVER;
     transfers[id].response_edge = NEVER;
+    transfers[id].finish_edge = NEVER;
+    transfers[id].late = 1'b0;
     if (write && urgent) write_queue.push_front(id);
     else if (write) write_queue.push_back(id);
     else if (urgent) read_queue.push_front(id);
@@ -846,6 +903,8 @@ module atr_tb;
   int period_ratio = 2;
   int pairs_in_period = 0;
   int gap_limit = 0;                  // 0 every two cycles, else up to this many extra idle cycles
+  int pair_delay = 0;                 // extra idle cycles ahead of the next pair, once
+  event pair_done;
 
   function automatic int current_ratio();
     int ratio;
@@ -881,6 +940,10 @@ module atr_tb;
     int id;
     int pending [$];
     for (int n = first; n <= last; n++) begin
+      if (pair_delay > 0) begin
+        repeat (pair_delay) @(negedge clk);
+        pair_delay = 0;
+      end
       if (gap_limit > 0) begin
         if (random_below(64) == 0) repeat (random_below(40) + 20) @(negedge clk);
         else if (random_below(4) == 0) repeat (random_below(gap_limit) + 1) @(negedge clk);
@@ -892,11 +955,13 @@ module atr_tb;
       if (n == 1) first_pair_edge = edge_count;
       final_pair_edge = edge_count;
       pairs_in_period++;
+      -> pair_done;
       if (pairs_in_period % period_ratio == 0) dec_pairs++;
       if (pairs_in_period == period_pairs) begin
         periods_done++;
         if (periods_done <= PERIOD_MAX) begin
           last_pair_edge[periods_done] = edge_count;
+          if (register_model[int'(CTRL_ADDR)][0]) dump_edge = edge_count;
           dec_at_dump[periods_done] = dec_pairs;
         end
         pairs_in_period = 0;
@@ -1141,6 +1206,37 @@ module atr_tb;
       else check_read(table_addr(t, used), $sformatf("(table %0d word %0d after period %0d)", t, used, k));
     end
     if (verbose) $display("table stream of period %0d (last pair at edge %0d): edges %0d to %0d", k, last_pair_edge[k], start, edge_count);
+  endtask
+
+  // One table access accepted two or three edges after the next period's last
+  // pair, where it meets the back end's reads. AXI edges are the even edges, so the
+  // last two pairs are held back one cycle when the offset needs it. The
+  // access is issued at an odd edge, five edges ahead of its acceptance.
+  task automatic table_window(input bit write, input int offset);
+    int t;
+    int used;
+    int target;
+    int id;
+    logic [15:0] addr;
+    t = (3 * offset + write) % CHANNELS;
+    used = used_word(t, 5 * offset);
+    addr = table_addr(t, used);
+    do @(pair_done); while (pairs_in_period != period_pairs - 2);
+    pair_delay = (final_pair_edge + offset) % 2;
+    target = final_pair_edge + 4 + pair_delay + offset;
+    repeat (target - 5 - edge_count) @(negedge clk);
+    axi_issue(write, addr, table_model[t][used], 4'hF, id);
+    axi_wait(id);
+    if (transfers[id].accept_edge != target) begin
+      fail($sformatf("table %s accepted at edge %0d, planned for %0d (last pair at edge %0d)",
+                     write ? "write" : "read", transfers[id].accept_edge, target, target - offset));
+    end
+    if (transfers[id].resp != OKAY || (!write && transfers[id].rdata !== table_model[t][used])) begin
+      fail($sformatf("table %0d word %0d %s at the back end's reads: 0x%08h resp %0d", t, used,
+                     write ? "written" : "read", transfers[id].rdata, transfers[id].resp));
+    end
+    if (verbose) $display("table window of period %0d: %s accepted at edge %0d, last pair at edge %0d",
+                          periods_done, write ? "write" : "read", transfers[id].accept_edge, target - offset);
   endtask
 
   task automatic test_tables();
@@ -1441,7 +1537,10 @@ module atr_tb;
     // byte strobes
     partial_writes(16'h1000 + 16'(64 * (3 % CHANNELS)), "FREQ");
     partial_writes(16'h1004 + 16'(64 * (CHANNELS - 2)), "channel CTRL");
+    partial_writes(16'h1008 + 16'(64 * (CHANNELS / 2)), "LOCK_MIN");
     partial_writes(INT_PERIOD_ADDR, "INT_PERIOD");
+    check_write(16'h100C + 16'(64 * (CHANNELS / 2)), 32'hFFFF_FFFF, 4'b0010);
+    check_read(16'h100C + 16'(64 * (CHANNELS / 2)), "(STATUS after a partial write)");
     check_write(16'h1000 + 16'(64 * (9 % CHANNELS)), 32'hDEAD_BEEF, 4'b0000);
     check_read(16'h1000 + 16'(64 * (9 % CHANNELS)), "(after wstrb 0000)");
     check_write(16'h1002 + 16'(64 * (5 % CHANNELS)), 32'h7654_3210);
@@ -1493,6 +1592,12 @@ module atr_tb;
       check_read(16'h1000 + 16'(64 * c), "(axi_phase held high)");
     end
     check_read(table_addr(0, 0), "(axi_phase held high)");
+    check_write(table_addr(0, 0), 32'h7777_8888);
+    check_read(table_addr(0, 0), "(written with axi_phase held high)");
+    check_write(16'h1000 + 16'(64 * (CHANNELS - 1)), 32'h0909_0909, 4'b0101);
+    check_read(16'h1000 + 16'(64 * (CHANNELS - 1)), "(partial write with axi_phase held high)");
+    check_read(16'h100C + 16'(64 * (CHANNELS - 1)), "(axi_phase held high)");
+    check_write(INT_PERIOD_ADDR, 32'h0000_0011);
     check_read(16'h1404, "(decode error, axi_phase held high)");
     axi_mode = 0;
     repeat (4) @(negedge clk);
@@ -1520,7 +1625,13 @@ module atr_tb;
     setup_case(1'b1);
     start_run();
     err_limit = kept;
-    drive_pairs(1, (kept < expect_count) ? last_pair_of(kept) : pair_count);
+    fork
+      drive_pairs(1, (kept < expect_count) ? last_pair_of(kept) : pair_count);
+      begin
+        table_window(1'b1, 2);
+        table_window(1'b0, 3);
+      end
+    join
     finish_outputs();
     check_read(PERIOD_COUNT_ADDR, "(after the short run)");
     check_read(LOCK_STATUS_ADDR, "(after the short run)");
@@ -1546,9 +1657,20 @@ module atr_tb;
     if (err_count != 1) fail($sformatf("%0d merged errors in the run stopped during period 2, 1 expected", err_count));
     start_run();
     err_limit = kept;
-    drive_pairs(1, (kept < expect_count) ? last_pair_of(kept) : pair_count);
+    fork
+      drive_pairs(1, (kept < expect_count) ? last_pair_of(kept) : pair_count);
+      begin
+        table_window(1'b1, 3);
+        table_window(1'b0, 2);
+      end
+    join
     finish_outputs();
     check_read(PERIOD_COUNT_ADDR, "(after the run restarted)");
+    for (int w = 0; w < 2; w++) begin
+      for (int c = 1; c < 3; c++) begin
+        if (table_waits[w][c] == 0) fail($sformatf("no table %s waited %0d cycles for the back end", (w == 1) ? "write" : "read", c));
+      end
+    end
   endtask
 
   // last pair of period k
