@@ -6,25 +6,25 @@ atr_part,core_area_um2,533581
 atr_part,die_area_um2,557280
 atr_part,excepted_endpoints,0
 atr_part,exceptions,4
-atr_part,hold_slack_ns,0.106052
+atr_part,hold_slack_ns,0.103229
 atr_part,period_ns,6.451
-atr_part,power_mw,22.2878
-atr_part,setup_slack_ns,0.324885
+atr_part,power_mw,21.8959
+atr_part,setup_slack_ns,0.30024
 atr_part,synth_cells,20766
 atr_part,timed_endpoints,15394
-atr_part,wire_length_um,816117
+atr_part,wire_length_um,815603
 atr_top,bench_cycles_per_sample_pair,2
 atr_top,bench_merge_latency_cycles,40
-atr_top,cell_area_um2,378489
+atr_top,cell_area_um2,375283
 atr_top,core_area_um2,5.01645e+06
 atr_top,die_area_um2,5.09007e+06
 atr_top,excepted_endpoints,16
 atr_top,exceptions,8
-atr_top,hold_slack_ns,0.074543
+atr_top,hold_slack_ns,0.189369
 atr_top,max_delays_ns,6.451
 atr_top,period_ns,6.451
-atr_top,power_mw,100.314
-atr_top,setup_slack_ns,0.244546
+atr_top,power_mw,99.209
+atr_top,setup_slack_ns,0.475032
 atr_top,synth_cells,17116
 atr_top,timed_endpoints,12028
-atr_top,wire_length_um,2.27289e+06
+atr_top,wire_length_um,2.25396e+06
