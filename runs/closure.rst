@@ -146,6 +146,12 @@ Trial runs
      - 0
      - 0
      - pass, every mode and corner
+   * - C6
+     - partition abstract with antenna areas, no diodes beside the partition
+       pins (81 diodes from the router's cure in place of 1,102)
+     - 0
+     - 0
+     - not run; sign-off antenna, routing and slack groups passed
 
 C1 routed clean, but the router's antenna cure inside the main pass routed
 again with the trunks held and counted 9,744 violations between the held

@@ -63,12 +63,19 @@ Settings
   with 60 congestion rounds at the top.
 - Detailed routing: the trunk nets are routed first and alone, with the
   lowest layer raised to the lower trunk layer and a blockage grown by the
-  plain spacing around every supply shape on the trunk layers. The main pass
-  then routes all other nets from Metal2.
-- Antennas: the flow's repair after global and detailed routing. At the top a
-  diode is put beside every partition input and every gate that a partition
-  output drives before global routing, 1,102 in all, since the abstract
-  carries no antenna areas.
+  plain spacing around every supply shape on the trunk layers and beside
+  every reserved Metal5 track. The main pass then routes all other nets from
+  Metal2 with the trunks held and blockages of the plain spacing beside every
+  trunk shape, and the flow's own route cures antennas (``runs/closure.rst``).
+- Antennas: the router's cure after detailed routing, at both levels. Up to
+  R6 the partition's abstract carried no antenna areas, so at the top a diode
+  was put beside every partition input and every gate that a partition
+  output drives, 1,102 in all. The abstract now gives each partition pin its
+  gate or diffusion area and its metal areas inside the partition, and the
+  router cures the top from that data: on trial run C6
+  it placed 81 diodes, and the sign-off command's antenna, routing and slack
+  groups passed. We keep the cure from the abstract's data, because it closes
+  with 1,021 fewer cells and puts a diode only where a net needs one.
 - Fill: ``sg13g2_fill_1`` and ``sg13g2_fill_2`` only.
 
 Results
