@@ -148,7 +148,7 @@ Trial runs
      - pass, every mode and corner
    * - C6
      - partition abstract with antenna areas, no diodes beside the partition
-       pins (81 diodes from the router's cure in place of 1,102)
+       pins (255 diodes from the router's cure in place of 1,125)
      - 0
      - 0
      - not run; sign-off antenna, routing and slack groups passed

@@ -72,10 +72,12 @@ Settings
   was put beside every partition input and every gate that a partition
   output drives, 1,102 in all. The abstract now gives each partition pin its
   gate or diffusion area and its metal areas inside the partition, and the
-  router cures the top from that data: on trial run C6
-  it placed 81 diodes, and the sign-off command's antenna, routing and slack
+  router cures the top from that data: on trial run C6 it placed 255 diodes
+  in all (17 after global routing and 238 in the cure after detailed
+  routing), against 1,125 on R5 (the 1,102 beside the partition pins and 23
+  from the cure), and the sign-off command's antenna, routing and slack
   groups passed. We keep the cure from the abstract's data, because it closes
-  with 1,021 fewer cells and puts a diode only where a net needs one.
+  with 870 fewer cells and puts a diode only where a net needs one.
 - Fill: ``sg13g2_fill_1`` and ``sg13g2_fill_2`` only.
 
 Results
