@@ -190,3 +190,12 @@ crossings) passed at both levels, with these figures:
 The main pass's own log still ends with a count of violations between the
 held trunks and their blockages, which vanish with the blockages; the route
 that follows counts none, and the sign-off command's routing group passed.
+
+Result
+======
+
+The committed flow rebuilt both levels from a clean checkout of ``b52ba0d``
+in ``make signoff``, which gave SIGNOFF PASS at both levels and CHECKS PASS
+(``runs/signoff.rst``, The decisive run). Both rows left ``signoff/pending``.
+No violation was left after the flow's last repair, so no ECO stage was
+needed.

@@ -387,13 +387,93 @@ Closure runs
      - router DRC count
      - area
      - record
-   * - The rows of the closure runs follow.
-     -
-     -
-     -
-     -
-     -
-     -
-     -
-     -
-     -
+   * - C1
+     - ``atr_part``
+     - GDS, rule check
+     - not recorded
+     - not recorded
+     - not recorded
+     - not recorded
+     - 9,744 counted by the main pass against the held trunks' blockages, 0 after
+     - as R6
+     - ``closure.rst``, Trial runs
+   * - C2
+     - both
+     - GDS, rule check
+     - not recorded
+     - not recorded
+     - not recorded
+     - not recorded
+     - 0
+     - as R6
+     - ``closure.rst``, Trial runs
+   * - C3
+     - ``atr_top``
+     - GDS, rule check
+     - not recorded
+     - not recorded
+     - not recorded
+     - not recorded
+     - 0
+     - as R6
+     - ``closure.rst``, Trial runs
+   * - C4
+     - both
+     - GDS, rule check, flat timing
+     - flat +0.030 ns
+     - not recorded
+     - flat shift -0.043 ns (fast)
+     - not recorded
+     - 0
+     - as R6
+     - ``closure.rst``, Trial runs
+   * - C5
+     - both
+     - GDS, sign-off layout groups
+     - +0.300, +0.452 ns (sign-off)
+     - 0, 0
+     - +0.103, +0.207 ns (sign-off)
+     - not recorded
+     - 0, 0
+     - as R6
+     - ``closure.rst``, Trial runs
+   * - C6
+     - ``atr_top``
+     - GDS, sign-off antenna, routing, slack
+     - +0.475 ns (sign-off)
+     - 0
+     - +0.189 ns (sign-off)
+     - not recorded
+     - 0
+     - as R6, 255 antenna diodes
+     - ``closure.rst``, Trial runs; ``routing.rst``, Settings
+   * - ``rec_part``, ``rec_top``
+     - both
+     - sign-off bench, size, placement, routing, slack, power
+     - +0.300, +0.475 ns
+     - 0, 0
+     - +0.103, +0.189 ns
+     - not recorded
+     - 0, 0
+     - 787.92 x 707.28 um at 69.7%, 3333.12 x 1527.12 um
+     - ``signoff.csv`` (figures recorded)
+   * - ``atr_part`` (``make signoff`` at b52ba0d)
+     - ``atr_part``
+     - whole sign-off, SIGNOFF PASS
+     - +0.300 ns
+     - 0
+     - +0.103 ns
+     - 0 edges
+     - 0
+     - 787.92 x 707.28 um at 69.7%
+     - ``signoff.rst``, The decisive run
+   * - ``atr_top`` (``make signoff`` at b52ba0d)
+     - ``atr_top``
+     - whole sign-off, SIGNOFF PASS
+     - +0.475 ns
+     - 0
+     - +0.189 ns
+     - 44 edges with free tracks
+     - 0
+     - 3333.12 x 1527.12 um (5.09 mm2)
+     - ``signoff.rst``, The decisive run

@@ -7,6 +7,92 @@ builds from the checkout, the partition first, since the top's ``levels``
 check needs the partition's verdict on the same GDS and RTL. The figures
 below are recorded in ``runs/signoff.csv`` (``signoff run ... --record``).
 
+The decisive run: ``make signoff`` at b52ba0d
+=============================================
+
+``make signoff`` was run once from a clean clone of commit ``b52ba0d`` with
+an empty ``build/``. It synthesized and laid out both levels, ran the whole
+sign-off at each level (output folders ``atr_part`` and ``atr_top``) and then
+the project's own checks. It took 32 minutes of wall time on this machine
+and ended with exit 0. The layouts it built are identical, DEF for DEF, to
+those of the working tree's build, from which the pictures in ``runs/`` come.
+The partition's run ended::
+
+    PASS  drc          3 of 3 items passed, 425 s
+    PASS  goals        1 of 1 items passed, 0 s
+    PASS  record       16 of 16 items passed, 0 s
+    SIGNOFF PASS atr_part: 29 passed; not applicable: frozen, macros, rebuilt, levels, faults
+
+and the top's::
+
+    PASS  lvs          11 of 11 items passed, 580 s
+    PASS  drc          3 of 3 items passed, 950 s
+    PASS  levels       1 of 1 items passed, 0 s
+    PASS  goals        3 of 3 items passed, 0 s
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF PASS atr_top: 31 passed; not applicable: frozen, rebuilt, faults
+
+and the project's checks::
+
+    XCHECK PASS
+    LATENCY PASS
+    UTIL PASS
+    SKEW PASS
+    FLAT PASS
+    RULES PASS
+    SCANSHIFT PASS
+    CHECKS PASS
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - ``atr_part``
+     - ``atr_top``
+   * - setup slack, slow corner, ``func``
+     - +0.300 ns
+     - +0.475 ns
+   * - hold slack, worst corner
+     - +0.103 ns
+     - +0.189 ns
+   * - clock latency, skew, port skew (own registers)
+     - 1.224, 0.081, 0.042 ns
+     - 2.949, 0.447, 0.232 ns
+   * - clock slew at typical
+     - 53 ps
+     - 68 ps
+   * - placed cells, utilization
+     - 23,963, 69.7%
+     - 24,163, 59.8% of the core with the macros
+   * - power on the workload
+     - 21.9 mW
+     - 99.2 mW, partitions included
+   * - static IR drop
+     - 0.087%, limit 1.0%
+     - 0.138%, limit 2.0%
+   * - coverage
+     - 99.5% of lines, 97.8% of branches
+     - 99.3% of lines, 98.4% of branches
+   * - mutants
+     - 30 of 30, 19 of 20 in control logic
+     - 29 of 30, 20 of 20 in control logic
+   * - DRC, LVS, router violations
+     - 0 (main and extra rules), clean, 0
+     - 0 (main rules), clean, 0
+
+The project's checks on the same layouts gave: flat timing met in ``func``
+(setup +0.031 ns, hold +0.304 ns slow and +0.080 ns fast) and ``shift``
+(hold +0.304 ns slow, +0.080 ns fast); insertion at most 3.430 ns; skew
+0.106 ns in each partition and 0.562 ns over every register of the block;
+the SRAM clock pins at 2.530 to 2.717 ns, which put the block's spread at
+0.899 ns when they are counted in; 0 violations of each manufacturability
+rule at both levels; every channel 4 stages from the sample port; scan
+chains of 893 flops in the partitions and at most 819 at the top, all
+flushed. The runs that led here are in ``runs/closure.rst``.
+
+Earlier whole runs
+==================
+
 Partition, run ``part_final2``
 ==============================
 
