@@ -90,6 +90,39 @@ rule at both levels; every channel 4 stages from the sample port; scan
 chains of 893 flops in the partitions and at most 819 at the top, all
 flushed. The runs that led here are in ``runs/closure.rst``.
 
+Release runs at b52ba0d
+=======================
+
+On the same clean checkout and layouts, ``signoff run signoff/NAME.toml
+--release`` was run at each level (output folders ``release_atr_part`` and
+``release_atr_top``). Both ended with the release bars met::
+
+    SIGNOFF PASS atr_part: 29 passed; not applicable: frozen, macros, rebuilt, levels, faults
+    SIGNOFF PASS atr_top: 31 passed; not applicable: frozen, rebuilt, faults
+
+They took 5.8 and 19.2 minutes, while other runs shared the machine. At a
+release of over 10,000 cells the command runs the kit's main DRC rules only,
+and noted so at both levels.
+
+Top DRC with the extra rules, run ``top_drc_extra``
+===================================================
+
+The top's release GDS was also checked once with the kit's extra rules, by
+``signoff run`` on a copy of ``signoff/atr_top.toml`` with
+``extra_rules = true`` and ``--only drc`` (the copy is not committed). The
+main rule sets (front end, back end, wells) and five of the six extra sets
+finished with no marker. The sixth, the latch-up rules LU.c and LU.c1, had
+not finished after 180 minutes, the command's time-out at this size, so the
+check ended::
+
+    ERROR drc          2 of 3 items passed, 11022 s
+            error run: klayout had not finished after 180 minutes
+
+The latch-up rules are therefore unchecked on the top's GDS. The partition,
+whose GDS the top instantiates, passed every extra rule set, the latch-up
+rules included, in its whole runs. ``make signoff`` keeps the main rules at
+the top, as the command's release bar does at this size.
+
 Earlier whole runs
 ==================
 
