@@ -5,11 +5,11 @@ Integration notes
 Arucas-ATR reaches the SoC as one hard block, ``atr_top``, 3333.12 x
 1527.12 um (5.09 mm2). It holds four hardened copies of ``atr_part`` in a row
 along its south edge and 8 table SRAMs in its north strip, and it tracks 8
-carriers (``CHANNELS_PER_PART`` = 2). Both levels pass the whole sign-off run
-(``part_final2``, ``top_final2``), but the block is not signed off, because
-two of the project's own checks still fail (see Open items). We therefore
-hand off from the best routed layouts, which are those that the flow builds
-from the checkout, today the layouts of run R6 in ``runs/routing.rst``.
+carriers (``CHANNELS_PER_PART`` = 2). The block is signed off: ``make
+signoff`` from a clean checkout of ``b52ba0d`` gave SIGNOFF PASS at both
+levels (runs ``atr_part`` and ``atr_top``) and every one of the project's own
+checks passed (``runs/signoff.rst``). The views are built from those
+layouts, which the flow rebuilds identically from the checkout.
 
 Ports and registers are specified in *Arucas-ATR interfaces*, and the
 floorplan, clocking and grid are derived in *Arucas-ATR design plan*. These
@@ -33,7 +33,9 @@ flat analysis.
      - the flow's final layout, with the partition and SRAM layouts merged in
        at the top
    * - LEF abstract
-     - written from the routed database (pins, supply pins, obstructions)
+     - written from the routed database (pins, supply pins, obstructions);
+       the partition's carries the antenna areas of every signal pin, and the
+       top's leaves the reserved Metal5 tracks and the keep-out unobstructed
    * - netlist
      - the final netlist with the stitched scan chains
    * - Liberty timing model
@@ -61,9 +63,17 @@ as their Liberty models, the way the top's sign-off sees them, and again flat
 with the linked partition netlists, in ``func`` and ``shift`` at the slow and
 fast corners. The slack of every endpoint that both sessions share is
 compared, and ``make views`` puts the result in
-``build/views/model_accuracy.txt``. The largest difference in endpoint slack
-is **[X ns, to be filled in]** and the mean **[Y ns]** (run
-**[name of the run]**).
+``build/views/model_accuracy.txt``. On the paths between the top's own
+registers through the partition pins the views are optimistic by at most
+0.142 ns (setup at the slow corner, ``u_part1/res_chan[2]``) and by 0.060 ns
+on average at the slow corner and 0.030 ns at the fast one. We give 0.15 ns
+as the model's accuracy. Over all endpoints the largest difference is
+0.441 ns (shift hold at ``scan_out[7]``), but that and the other large
+figures at the ports come from the port budgets, which count from the
+register nearest the mean clock arrival: the flat session sees the
+partitions' registers too (mean 2.728 ns against 2.845 ns at the slow
+corner) and so picks another register. These figures come from ``make
+views`` at ``2858a72``, on the same layouts.
 
 Clocks and ``axi_phase``
 ========================
@@ -108,10 +118,12 @@ With ``scan_mode`` high, ``u_axi_cg`` is open whatever ``axi_phase`` does.
 
 The port budgets count from the mean clock arrival at the block's registers, so
 the SoC's tree must be balanced against that arrival. At the top, sign-off
-reports a clock latency of 2.953 ns and 0.540 ns of skew over the top's own
-registers (``top_final2``). Over every register of the block
-``checks/skew.tcl`` reads 3.44 ns from the ``clk`` pin to the latest one and
-0.646 ns of skew on the same layout, against limits of 5.1 ns and 0.8 ns.
+reports a clock latency of 2.949 ns and 0.447 ns of skew over the top's own
+registers (``atr_top`` at ``b52ba0d``). Over every register of the block
+``checks/skew.tcl`` reads 3.430 ns from the ``clk`` pin to the latest one and
+0.562 ns of skew on the same layout, against limits of 5.1 ns and 0.8 ns. The
+SRAM clock pins are tapped early on purpose (2.530 to 2.717 ns), and with
+them counted in the spread is 0.899 ns.
 
 Resets
 ======
@@ -233,8 +245,8 @@ The ``shift`` budgets and the idle scan budgets in ``func`` are 25% of the
 and at the slow and fast corners for hold, with 5% OCV, 0.2 ns of setup and
 0.05 ns of hold uncertainty. Every input is driven by ``sg13g2_buf_4`` and
 every port loaded with 20 fF in sign-off, so the SoC's drivers must be no
-weaker and its loads no larger. On these terms the top closes with +0.245 ns
-of setup and +0.075 ns of hold slack (``top_final2``).
+weaker and its loads no larger. On these terms the top closes with +0.475 ns
+of setup and +0.189 ns of hold slack (``atr_top`` at ``b52ba0d``).
 
 Signal pins lie on Metal2 on the north and south edges and on Metal3 on the
 west edge, at least 0.96 um apart. On the north edge the clock, the resets and
@@ -300,15 +312,15 @@ Metal4 supply pins.
      - power on the workload
      - run
    * - ``atr_part``
-     - 0.086%
+     - 0.087%
      - 1.0%
      - 21.9 mW
-     - ``part_final2``
+     - ``atr_part`` at ``b52ba0d``
    * - ``atr_top``
-     - 0.100%
+     - 0.138%
      - 2.0%
-     - 98.7 mW, partitions included
-     - ``top_final2``
+     - 99.2 mW, partitions included
+     - ``atr_top`` at ``b52ba0d``
 
 Both drops were analysed with ideal supplies at the level's pins. Power is the
 typical corner on the testbench's sustained workload.
@@ -326,7 +338,10 @@ shape of the block, supply included, comes closer than the minimum spacing
 each reserved track. A wider wire there is not covered by the block's
 spacing. Macros and partitions sit on a 1.68 um grid, so the tracks of the
 partitions line up with those of the top. The three tracks between two
-reserved tracks belong to the block.
+reserved tracks belong to the block. The top's LEF abstract obstructs Metal5
+only between the reserved tracks, each obstruction a minimum spacing clear of
+a minimum-width wire on the track, and leaves Metal1 to Metal5 open over the
+keep-out.
 
 The keep-out is a 509.04 um square at the northeast corner (x = 2824.08 to
 3333.12 um, y = 1018.08 to 1527.12 um), a third of the block's height rounded
@@ -371,7 +386,7 @@ checks.
      - every Metal5 shape of any net, supply included, within the minimum
        spacing of a minimum-width wire on a reserved track
 
-.. list-table:: Counts on the R6 layouts (``runs/routing.rst``)
+.. list-table:: Counts on the layouts of ``make signoff`` at ``b52ba0d``
    :header-rows: 1
 
    * - level
@@ -381,17 +396,17 @@ checks.
      - reserved Metal5
    * - ``atr_part``
      - 0
-     - 34
+     - 0
      - 0
      - 0
    * - ``atr_top``
-     - 308
-     - 60
+     - 0
+     - 0
      - 0
      - 0
 
-Padding and the reserved tracks are clean at both levels. The trunk counts
-are open (see Open items).
+The handed-off rule report of each level is this check's output on its
+routed database.
 
 Scan
 ====
@@ -419,7 +434,7 @@ each chain meets its ports through buffers of its own.
      - in the channel between ``u_part1`` and ``u_part2``, with ``scan_mode``
        and ``scan_en``
 
-The lengths are those of ``checks/scanshift.py`` on the R6 layouts, against
+The lengths are those of ``checks/scanshift.py`` on the same layouts, against
 the limit of 1,000 flops. The chain order and the polarity of each chain are
 given by the final netlist in the views. The flow writes no scan DEF.
 
@@ -440,39 +455,27 @@ Shift protocol:
 
 ``checks/scanshift.py`` shifts 0101, 0011, all-zero and all-one patterns
 through every chain of both final netlists in a gate-level simulation from an
-unknown state, with this protocol, and passes on the R6 layouts.
+unknown state, with this protocol, and passes on the same layouts.
 
 Open items
 ==========
 
-The two items in ``signoff/pending`` keep the block from sign-off:
+Nothing stands in ``signoff/pending``. These limits of the hand-off remain:
 
-- Flat timing (``checks/flat.tcl``) fails hold in ``shift`` at the first
-  stage of both reset synchronizers, by 0.076 ns at the slow corner and
-  0.049 ns at the fast one (R6). Flat timing counts the port budget from a
-  mean clock arrival that includes the partitions' registers, which the top's
-  own timing does not see. The same layout passes flat timing in ``func``
-  with +0.030 ns of setup and +0.017 ns of hold slack.
-- The manufacturability rule check fails both levels on the clock trunks
-  (R6). At the top 308 trunk shapes lie below the trunk layers and 60 shapes
-  are closer than twice the spacing, 8 of them a trunk beside a reserved
-  Metal5 track, so an SoC wire there would be closer than the rule allows.
-  The partition's 34 spacing violations are wire ends next to a pin, where the
-  router narrows the spacing to reach the pin.
-
-Further limits of this hand-off:
-
-- The timing model's accuracy against flat timing is to be quoted from the
-  ``make views`` run (see Hand-off views).
+- The top's DRC in ``make signoff`` and in the release runs uses the kit's
+  main rules, as the sign-off command does at a release of this size. One
+  run with the extra rules (``top_drc_extra``) was clean in five of the six
+  extra sets; the latch-up rules LU.c and LU.c1 had not finished after the
+  command's 180 minutes and are unchecked on the top's GDS. The partition
+  passed every extra set.
 - The top's sign-off times ``shift`` with the partition's functional models,
-  since its configuration takes one model per corner.
-- The top's DRC ran with the kit's main rules only (``top_final2``), because
-  the extra rules took over an hour on the 5 mm2 die. The partition passed
-  the main and the extra rules (``part_final2``).
-- ``flow/scripts/views.tcl`` writes the top's abstract with every occupied
-  layer blocked over the whole outline, so as written it covers the reserved
-  Metal5 tracks and the keep-out too. Until the abstract opens them, the SoC
-  cannot use either from the LEF.
-- The plan's IR-drop shares of 1.0% in a partition and 2.0% at the top take
-  the whole 3% limit of the specification, which leaves no share for the
-  SoC's grid up to the TopMetal2 pins. The measured drops add up to 0.19%.
+  since its configuration takes one model per corner. Shift timing across the
+  hierarchy is judged by ``checks/flat.tcl`` on the linked netlists, which
+  passes.
+- The constraints in the views resolve every budget to a number, but still
+  name a register clock pin inside the block as the reference of the port
+  delays, which a user of the Liberty model alone cannot resolve. The
+  budgets themselves are in the table of port budgets above.
+- The top's abstract gives no antenna area for the ten unread AXI inputs
+  (``axi_awaddr[1:0]``, ``axi_araddr[1:0]``, ``axi_awprot``, ``axi_arprot``),
+  which drive no gate.
