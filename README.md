@@ -14,48 +14,56 @@ carriers.
 
 ## Status
 
-Both levels give **SIGNOFF PASS** in the sign-off command's whole runs
-(`runs/signoff.rst`, figures in `runs/signoff.csv`). The design is still
-**not signed off**, because two of the project's own checks fail: flat timing
-in shift mode and the manufacturability rule check. Both stand in
-`signoff/pending` with their figures.
+**Release 1.0 is commit `b52ba0d`.** `make signoff` from a clean checkout of
+it, with `build/` empty, gave **SIGNOFF PASS** at both levels (runs
+`atr_part`, `atr_top`) and `CHECKS PASS` for every one of the project's own
+checks, so the design is signed off (`runs/signoff.rst`, The decisive run).
+`signoff run signoff/NAME.toml --release` also passed at both levels. Later
+commits change documents and run records only. `signoff/pending` is empty.
 
-RTL freeze is declared at commit `b599d1d`: later RTL changes need a reason
-from a report, a review or a failing test. At freeze the die outline is
-3333.12 x 1527.12 um (5.09 mm2), and 68% utilization gives each partition an
-outline of 787.92 x 707.28 um (a core of 771.36 x 691.74 um).
+Sizing: the block tracks 8 carriers with 8 table SRAMs, at
+`CHANNELS_PER_PART` = 2. The plan's value of 4 gave 40,553 cells a partition
+and a 7.82 mm2 die, over the 7 mm2 outline, and 2 is the value nearest the
+25,000-cell estimate among those that fit (`runs/sizing.rst`). The sign-off
+command placed 23,963 cells in a partition and 24,163 at the top, 120,015 in
+all against the specification's estimate of about 128,000.
+
+RTL freeze is at commit `b599d1d`. The outline is 3333.12 x 1527.12 um
+(5.09 mm2), each partition 787.92 x 707.28 um.
 
 ## Targets and results
 
-Figures come from the whole sign-off runs `part_final2` and `top_final2`,
-made with the testbench of commit `bd6727e`, and from the project's own checks
-(`make -f checks/checks.mk checks`), all on the layouts that the flow builds
-from that commit, unless the row names another run.
+Figures come from `make signoff` at `b52ba0d` (sign-off runs `atr_part`,
+`atr_top` and the project's checks on the same layouts), unless the row names
+another run.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| core clock, setup at 1.08 V, 125 C, 5% OCV | 6.451 ns, slack >= 0 | partition +0.325 ns, top +0.245 ns | sign-off `slack` |
-| hold, slow and fast corners | slack >= 0 | partition +0.106 ns, top +0.075 ns | sign-off `slack` |
-| flat timing, functional mode | slack >= 0 | setup +0.030 ns, hold +0.017 ns | `checks/flat.tcl` |
-| flat timing, shift mode | slack >= 0 | hold -0.076 ns (open) | `checks/flat.tcl` |
+| core clock, setup at 1.08 V, 125 C, 5% OCV | 6.451 ns, slack >= 0 | partition +0.300 ns, top +0.475 ns | sign-off `slack` |
+| hold, slow and fast corners | slack >= 0 | partition +0.103 ns, top +0.189 ns | sign-off `slack` |
+| flat timing, functional mode | slack >= 0 | setup +0.031 ns, hold +0.080 ns | `checks/flat.tcl` |
+| flat timing, shift mode | slack >= 0 | hold +0.080 ns | `checks/flat.tcl` |
 | throughput | 2 cycles per sample pair | 2.0 | bench `workload` |
 | end of period to merged error | <= 80 cycles | 40 | bench `workload` |
 | sample port to every mixer | equal, <= 5 cycles | 4 for all 8 channels | `checks/latency.py` |
-| insertion delay | <= 5.1 ns | 3.44 ns | `checks/skew.tcl` |
-| skew in a partition, across the block | <= 0.6 ns, <= 0.8 ns | 0.114 ns, 0.646 ns | `checks/skew.tcl` |
-| outline | <= 7 mm2, about 2.2:1 | 5.09 mm2, 2.18:1 | sign-off `placement` |
+| insertion delay | <= 5.1 ns | 3.430 ns | `checks/skew.tcl` |
+| skew in a partition, across the block | <= 0.6 ns, <= 0.8 ns | 0.106 ns, 0.562 ns over every register; the SRAM clock pins are tapped early (2.530 to 2.717 ns), and with them the spread is 0.899 ns | `checks/skew.tcl` |
+| outline | <= 7 mm2, about 2.2:1; goals 570,000 and 5,200,000 um2 | 5.09 mm2, 2.18:1; partition 557,280 um2 | sign-off `placement`, `goals` |
 | partition utilization | 68% +/- 2 | 69.7% | sign-off `placement` |
 | channels between partitions | <= 50 um | 40.1 to 40.6 um | `checks/util.sh` |
-| static IR drop | partition 1.0%, top 2.0% | 0.086%, 0.100% | sign-off `ir` |
+| static IR drop | partition 1.0%, top 2.0% | 0.087%, 0.138% | sign-off `ir` |
 | scan chains | <= 1,000 flops | 893 (partition), 819 (top) | `checks/scanshift.py` |
-| manufacturability rules | 0 violations | partition 34, top 368 (open) | `checks/rules.py` |
-| DRC, LVS, antennas | clean | clean at both levels (top: main rules) | sign-off `drc`, `lvs`, `antenna` |
-| coverage | 90% lines and branches | 99.3%, 98.4% | sign-off `coverage` (top) |
-| mutants | 26 of 30, 14 of 20 | top 29 and 19, partition 30 and 19 | sign-off `mutants` |
-| power on the workload | | 98.7 mW (21.9 mW a partition) | sign-off `power` |
+| manufacturability rules | 0 violations | 0 of each rule at both levels | `checks/rules.py` |
+| DRC, LVS, antennas | clean | clean; top with the main rules (extra rules: 5 of 6 sets clean, latch-up set timed out, run `top_drc_extra`) | sign-off `drc`, `lvs`, `antenna` |
+| coverage | 90% lines and branches | top 99.3%, 98.4%; partition 99.5%, 97.8% | sign-off `coverage` |
+| mutants | 26 of 30, 14 of 20 | top 29 and 20, partition 30 and 19 | sign-off `mutants` |
+| power on the workload | | 99.2 mW (21.9 mW a partition) | sign-off `power` |
+| timing model against flat timing | | views optimistic by at most 0.142 ns between the top's registers | `make views` at `2858a72` |
 
-The block tracks `4 * CHANNELS_PER_PART` carriers. The plan's value of 4
-gave a die of 7.82 mm2, so the parameter is 2 (`runs/sizing.rst`).
+Open limits are listed in `doc/integration.rst` (Open items): the top's
+latch-up DRC rules did not finish, the top's shift mode is signed off on the
+partition's functional model (flat timing covers it), and the views' SDC names
+an internal reference pin.
 
 ## Building and testing
 
@@ -70,13 +78,15 @@ netlists, and the floorplan and scan targets.
 | `bash tb/run_bench.sh` | every testbench run in the simulator |
 | `make synth` | netlists of both levels in `build/synth/` |
 | `make finish-part abstract-part finish-top` | both levels to GDS, partition views in `build/flow/` |
-| `make views` | hand-off views (GDS, LEF, Liberty, netlist, SPEF, SDC) in `build/views/` |
+| `make views` | hand-off views (GDS, LEF, Liberty, netlist, SPEF, SDC, rule report, manifest) and `model_accuracy.txt` in `build/views/` |
 | `make signoff` | everything rebuilt, the whole sign-off at each level, the project's own checks |
 | `make -f checks/checks.mk checks` | the project's own checks on the routed layouts |
 | `python3 model/gen_cases.py` | the test cases, regenerated and replayed through the model |
 
 `build/` may be a link to a cache folder; every result rebuilds from the
-committed files.
+committed files. Wall times from a clean checkout with `build/` empty, on
+this machine (15 cores): `make signoff` 32 min, `make views` 6.0 min and
+`make check` 12.4 min, the last two while other runs shared the machine.
 
 ## Tools
 
