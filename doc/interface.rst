@@ -313,6 +313,12 @@ Global registers
      - see fields
      - ``[7:0]`` channels (``4 * CHANNELS_PER_PART``), ``[15:8]``
        ``CHANNELS_PER_PART``
+   * - 0x001C
+     - ``MERGE_MASK``
+     - RW
+     - 0
+     - release 1.1 only. Bit ``c`` at 1 leaves channel ``c`` out of the
+       merged error. Bits from ``4 * CHANNELS_PER_PART`` up are reserved
 
 ``DEC_RATIO``, ``INT_PERIOD`` and each channel's ``FREQ`` act through shadow
 registers that load after every ``dump`` pair and continuously while ``RUN``
@@ -372,7 +378,7 @@ Decode errors
 -------------
 
 DECERR answers, with read data 0 and no effect: a global offset from 0x001C
-to 0x0FFF, a channel register of channel ``c >= 4 * CHANNELS_PER_PART``, a
+to 0x0FFF (from 0x0020 in release 1.1), a channel register of channel ``c >= 4 * CHANNELS_PER_PART``, a
 channel offset from 0x10 to 0x3F, an address from 0x1000 + 0x40 *
 (``4 * CHANNELS_PER_PART``) to 0x7FFF, and a table ``t >= 4 *
 CHANNELS_PER_PART``.
@@ -543,6 +549,24 @@ period after.
 
 A write answered by ``axi_bvalid`` before edge L therefore always acts from the
 next period.
+
+Merge mask (release 1.1)
+------------------------
+
+A channel whose ``MERGE_MASK`` bit is 1 gets a weight of zero in ``SA``,
+``SE`` and ``SW``, whether it is locked or not, exactly as an unlocked channel
+does. Its loop keeps tracking, and ``LOCK_STATUS`` still reports its lock.
+With every locked channel masked, ``SW`` is 0, so ``err_valid`` still pulses
+with zero errors and a quality of 0.
+
+The selection unit copies ``MERGE_MASK`` at edge L + 14, where it clears its
+sums for the merged error of the period that ended at L. That merged error
+follows at edge L + 40. A mask write accepted at or before edge L + 12 acts on
+it. A write accepted at L + 13 or later acts from the next period's merged
+error on. Each merged error therefore uses one mask for all its channels.
+While ``RUN`` is 0 no merged error is formed, and the mask acts on the first
+one after ``RUN`` is set. A core reset clears the mask, and an AXI reset alone
+leaves it as it is.
 
 Resets
 ======
