@@ -122,11 +122,15 @@ check-skew:
 	set -o pipefail; $(call timing_session,func,slow,$(LIBS_SLOW),skew.tcl) | tee $(CHECKS_BUILD)/skew.log
 	grep -q '^SKEW PASS$$' $(CHECKS_BUILD)/skew.log
 
-# The bad input delays the clock pin of one register in u_part2 by 1.5 ns.
+# The first bad input delays the clock pin of one register in u_part2 by
+# 1.5 ns. The second clocks the SRAMs without their buffers, as release 1.0
+# did, which spreads the block's clock pins over 0.8 ns.
 check-skew-negative:
 	mkdir -p $(CHECKS_BUILD)
 	$(call expect_failure,skew,FAULT_TCL=$(CHECKS_CASES)/check_skew/late_clock_pin.tcl \
 		$(call timing_session,func,slow,$(LIBS_SLOW),skew.tcl) | tee /dev/stderr | grep -q '^SKEW PASS$$',^FAIL u_part2: )
+	$(call expect_failure,skew_sram,FAULT_TCL=$(CHECKS_CASES)/check_skew/sram_buffers_bypassed.tcl \
+		$(call timing_session,func,slow,$(LIBS_SLOW),skew.tcl) | tee /dev/stderr | grep -q '^SKEW PASS$$',^FAIL block: )
 
 # FLAT TIMING
 check-flat:

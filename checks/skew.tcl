@@ -19,8 +19,8 @@ foreach pin [all_registers -clock_pins] {
     }
     continue
   }
-  # The table SRAMs are clocked early on purpose, so their clock pins are
-  # shown apart and not held to the register skew.
+  # The table SRAMs' clock pins are shown apart and also counted in the
+  # block's spread.
   set group top
   if { [string match RM_* [get_property [get_cells -of_objects $pin] ref_name]] } {
     set group sram
@@ -35,13 +35,11 @@ set failed $unclocked
 set everything {}
 foreach group [lsort [dict keys $arrivals]] {
   set sorted [lsort -real -index 0 [dict get $arrivals $group]]
-  if { $group ne "sram" } {
-    set everything [concat $everything $sorted]
-  }
+  set everything [concat $everything $sorted]
   lassign [lindex $sorted 0] low low_pin
   lassign [lindex $sorted end] high high_pin
   set skew [expr { $high - $low }]
-  set verdict [expr { $group eq "sram" ? "INFO" : "PASS" }]
+  set verdict PASS
   if { $high > $insertion_limit || ($group ni {top sram} && $skew > $part_skew_limit) } {
     set verdict FAIL
     incr failed
@@ -59,14 +57,11 @@ if { [llength $everything] == 0 } {
   if { $verdict eq "FAIL" } {
     incr failed
   }
-  puts [format "%s block: %d registers, skew %.3f ns, earliest %s, latest %s" $verdict \
+  puts [format "%s block: %d clock pins with the SRAMs, skew %.3f ns, earliest %s, latest %s" $verdict \
     [llength $sorted] $skew [lindex $sorted 0 1] [lindex $sorted end 1]]
-
-  # The same spread with the early SRAM clock pins counted in, for reference
-  if { [dict exists $arrivals sram] } {
-    set with_srams [lsort -real -index 0 [concat $everything [dict get $arrivals sram]]]
-    puts [format "INFO block with the SRAMs: %d clock pins, skew %.3f ns" [llength $with_srams] \
-      [expr { [lindex $with_srams end 0] - [lindex $with_srams 0 0] }]]
+  if { ![dict exists $arrivals sram] } {
+    puts "FAIL no SRAM clock pin found"
+    incr failed
   }
 }
 if { !$parasitics } {

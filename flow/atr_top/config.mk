@@ -62,7 +62,7 @@ export LAYOUT_SDC = $(SDC_FILE)
 # paths up to 0.66 ns longer on setup, than the top's own session.
 export HOLD_SLACK_MARGIN = 0.3
 export SETUP_SLACK_MARGIN = 0.3
-export SHIFT_SDC = $(ATR_ROOT)/constraints/atr_top_shift.sdc
+export SHIFT_SDC = $(ATR_ROOT)/constraints/atr_top_shift_layout.sdc
 # A wider margin in shift mode put delay cells on functional paths that this
 # repair does not time.
 export SHIFT_HOLD_MARGIN = 0.3
