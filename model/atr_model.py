@@ -351,16 +351,14 @@ def run(config, setup_writes, samples, run_writes):
 
     config: {"channels": N}, optional. setup_writes: (addr, data) pairs issued
     while RUN is 0. samples: (SI, SQ, DI, DQ) per pair. run_writes:
-    (pair_index, addr, data), each landing in its register after that pair.
+    (pair_index, addr, data) or (pair_index, addr, data, strobe), each landing
+    in its register after that pair.
     """
     receiver = Receiver((config or {}).get("channels", CHANNELS))
     for addr, data in setup_writes:
         receiver.write(addr, data)
     receiver.write(REG_CTRL, 1)
-
-    writes = {}
-    for pair_index, addr, data in run_writes:
-        writes.setdefault(pair_index, []).append((addr, data))
+    writes = writes_by_pair(run_writes)
 
     periods = []
     block_count = 0
@@ -390,10 +388,17 @@ def run(config, setup_writes, samples, run_writes):
             dec_count = 0
             period_start = pair + 1
 
-        for addr, data in writes.get(pair, ()):
-            receiver.write(addr, data)
+        for write in writes.get(pair, ()):
+            receiver.write(*write)
 
     return periods
+
+
+def writes_by_pair(run_writes):
+    writes = {}
+    for pair_index, *write in run_writes:
+        writes.setdefault(pair_index, []).append(write)
+    return writes
 
 
 def period_bounds(setup_writes, run_writes, limit):
@@ -406,9 +411,7 @@ def period_bounds(setup_writes, run_writes, limit):
     for addr, data in setup_writes:
         receiver.write(addr, data)
     receiver.write(REG_CTRL, 1)
-    writes = {}
-    for pair_index, addr, data in run_writes:
-        writes.setdefault(pair_index, []).append((addr, data))
+    writes = writes_by_pair(run_writes)
 
     bounds = []
     first = 1
@@ -418,10 +421,10 @@ def period_bounds(setup_writes, run_writes, limit):
         if last > limit:
             return bounds
         for pair in range(first, last):
-            for addr, data in writes.get(pair, ()):
-                receiver.write(addr, data)
+            for write in writes.get(pair, ()):
+                receiver.write(*write)
         bounds.append((first, last, receiver.shadow_r, receiver.shadow_p))
         receiver.load_shadows()
-        for addr, data in writes.get(last, ()):
-            receiver.write(addr, data)
+        for write in writes.get(last, ()):
+            receiver.write(*write)
         first = last + 1

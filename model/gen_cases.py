@@ -8,7 +8,7 @@ import sys
 from pathlib import Path
 
 import atr_model
-from atr_model import REG_DEC_RATIO, REG_INT_PERIOD, chan_addr, table_addr
+from atr_model import CHAN_FREQ, REG_DEC_RATIO, REG_INT_PERIOD, chan_addr, table_addr
 
 SEED = 20260
 OVERRIDE = "ATR_CHANNELS_PER_PART"
@@ -75,6 +75,7 @@ class Case:
         self.channel_regs = []            # (freq, ctrl, lock_min) per channel
         self.tables = []                  # function word -> complex phasor, per channel
         self.run_writes = []
+        self.edge_writes = []             # (period, offset from L, addr, data, strobe)
         self.carriers = []
         self.sum_noise = 0.0              # rms LSB per rail
         self.diff_noise = 0.0
@@ -93,6 +94,7 @@ class Case:
         self.edge_words = ()              # words that the table of each such channel must hold
         self.midperiod_writes = False
         self.small_powers = False         # locked channels keep PWR_I + PWR_Q below 256
+        self.lock_changes = False         # LOCK_STATUS differs between every two adjacent periods
 
     def register_writes(self):
         writes = [(REG_DEC_RATIO, self.dec_ratio - 1), (REG_INT_PERIOD, self.int_period - 1)]
@@ -487,8 +489,132 @@ def case_fast_loop(rng):
     case.never_locked = tuple(range(1, PRIMARY, 2))
     return case
 
+def steady_channels(case, rng, grid, shift, amplitudes, lock_min, aligned=()):
+    # Loop off, every carrier on its channel's NCO frequency and near the I axis, the aligned ones closer.
+    for channel in range(PRIMARY):
+        spread = 0.05 if channel in aligned else 0.3
+        start = rng.uniform(-math.pi, math.pi)
+        delay = rng.uniform(0.5, 3.0)
+        case.channel_regs.append((freq_word(grid[channel]), ctrl_word(shift), lock_min))
+        case.tables.append(smooth_table(start, delay))
+        case.carriers.append(Carrier(grid[channel], rng.uniform(*amplitudes), rng.uniform(-spread, spread),
+                                     coupling_at(start, delay, grid[channel])))
+
+
+def case_config_edges(rng):
+    case = Case("config_edges", "DEC_RATIO, INT_PERIOD and FREQ written at the last edge that acts from the next "
+                "period and at the two edges after it", 15 * 128, 16, 8)
+    grid = band_grid(0.0173)
+    case.sum_noise = 4.0
+    case.diff_noise = 4.0
+    case.pointing = lambda pair: complex(0.2 - 0.3 * pair / case.pairs, -0.1 + 0.05 * math.sin(2 * math.pi * pair / 700))
+    # The written channels have their carriers close to the I axis and so nearly full weight, which lets every
+    # write reach the merged error clearly.
+    steady_channels(case, rng, grid, 6, (25, 40), 300, aligned=range(1, 7))
+    case.min_locked = 1
+    case.settled = slice(1, None)
+
+    # Full FREQ writes move a channel onto another's carrier, partial ones change bits [23:16] only.
+    def retune(channel, target):
+        return chan_addr(channel, CHAN_FREQ), freq_word(grid[target]), 0xF
+
+    def nudge(channel, step):
+        return chan_addr(channel, CHAN_FREQ), (freq_word(grid[channel]) + (step << 16)) & atr_model.MASK32, 0x4
+
+    ones = PRIMARY - 1
+    plan = [
+        (-1, (REG_DEC_RATIO, 19, 0xF)), (0, (REG_DEC_RATIO, 11, 0xF)), (1, (REG_DEC_RATIO, 15, 0xF)),
+        (-1, (REG_INT_PERIOD, 5, 0xF)), (0, (REG_INT_PERIOD, 9, 0xF)), (1, (REG_INT_PERIOD, 7, 0xF)),
+        (0, retune(1, ones)), (1, retune(2, 1)), (2, retune(3, 2)),
+        (-3, nudge(4, 0x40)), (-2, nudge(5, 0x30)), (-1, nudge(6, 0x50)),
+    ]
+    case.edge_writes = [(period, offset, *write) for period, (offset, write) in enumerate(plan, start=1)]
+    return case
+
+
+def case_table_edges(rng):
+    case = Case("table_edges", "table words that the back end reads in a period rewritten at edges L + 1, L + 2 "
+                "and L + 3 of that period", 8 * 128, 16, 8)
+    grid = band_grid(0.0243)
+    case.sum_noise = 2.0
+    case.diff_noise = 2.0
+    case.pointing = lambda pair: complex(0.25 - 0.1 * pair / case.pairs, 0.15)
+    # Each write negates the index word or the one above it, in a channel whose carrier is close to the I axis.
+    # Such a channel has nearly full weight, so that one word reaches the merged error at every size.
+    plan = [(1, 0, 0), (2, 1, 0), (3, 2, 0), (1, 3, 1), (2, 4, 1), (3, 5, 1)]
+    steady_channels(case, rng, grid, 6, (30, 45), 300, aligned={channel for _, channel, _ in plan})
+    case.min_locked = PRIMARY
+    case.settled = slice(1, None)
+    for period, (offset, channel, above) in enumerate(plan, start=1):
+        freq = case.channel_regs[channel][0]
+        word = min(((freq >> 24) ^ 0x80) + above, 255)
+        value = table_value(-case.tables[channel](word))
+        case.edge_writes.append((period, offset, table_addr(channel, word), value, 0xF))
+    return case
+
+
+def case_status_edges(rng):
+    case = Case("status_edges", "two carriers on in alternate periods, so that LOCK_STATUS changes at every "
+                "merged error", 12 * 192, 16, 12)
+    grid = band_grid(0.0311)
+    case.sum_noise = 3.0
+    case.diff_noise = 3.0
+    case.pointing = lambda pair: complex(-0.15, 0.2 - 0.2 * pair / case.pairs)
+    steady_channels(case, rng, grid, 6, (30, 45), 400)
+    length = case.dec_ratio * case.int_period
+    for channel in (0, 1):
+        carrier = case.carriers[channel]
+        case.carriers[channel] = None
+        for period in range(1 + channel, case.pairs // length + 1, 2):
+            case.carriers.append(Carrier(carrier.cycles, carrier.amplitude, carrier.phase, carrier.coupling,
+                                         ((period - 1) * length + 1, period * length)))
+    case.carriers = [carrier for carrier in case.carriers if carrier]
+    case.min_locked = PRIMARY - 1
+    case.max_locked = PRIMARY - 1
+    case.lock_changes = True
+    return case
+
+
 BUILDERS = [case_workload, case_band_edges, case_unlocked, case_muted_sum, case_midperiod, case_saturation,
-            case_weak_locked, case_fast_loop]
+            case_weak_locked, case_fast_loop, case_config_edges, case_table_edges, case_status_edges]
+
+
+# WRITES AT THE PERIOD BOUNDARY
+
+def last_acting_offset(addr, strobe):
+    # The last edge, counted from L, at which a write still acts from the next period. For a table
+    # word it is the last edge whose write this period's interpolation sees.
+    if addr >= atr_model.TABLE_BASE:
+        return 1
+    if addr in (REG_DEC_RATIO, REG_INT_PERIOD):
+        return -1
+    if atr_model.CHAN_BASE <= addr and addr % atr_model.CHAN_STRIDE == CHAN_FREQ:
+        return 0 if strobe == 0xF else -3
+    raise ValueError(f"no period-boundary rule for 0x{addr:04X}")
+
+
+def place_edge_writes(setup, run_writes, edge_writes, limit, flipped=None):
+    """Return run_writes with every edge write at the model's pair.
+
+    A write that acts from the next period lands after the period's second-to-last
+    pair, any other after its last pair. flipped names one edge write that takes
+    the other pair, to show that its placement reaches the results.
+    """
+    writes = list(run_writes)
+    previous = 0
+    for number, (period, offset, addr, data, strobe) in enumerate(edge_writes):
+        if period <= previous:
+            raise ValueError("edge writes must name one period each, in order")
+        previous = period
+        bounds = atr_model.period_bounds(setup, writes, limit)
+        if period > len(bounds):
+            raise ValueError(f"edge write in period {period}, after the last complete one")
+        last = bounds[period - 1][1]
+        early = offset <= last_acting_offset(addr, strobe)
+        if number == flipped:
+            early = not early
+        writes.append((last - 1 if early else last, addr, data, strobe))
+    return writes
 
 
 # OUTPUT
@@ -507,11 +633,12 @@ def build(builder):
         case.channel_regs[case.boundary] = (freq, ctrl, boundary_lock_min(case, samples, case.boundary))
     copy_channels(case)
 
-    bounds = atr_model.period_bounds(case.register_writes(), case.run_writes, case.pairs)
-    samples = samples[:bounds[-1][1]]
     registers = case.register_writes()
+    writes = place_edge_writes(registers, case.run_writes, case.edge_writes, case.pairs)
+    bounds = atr_model.period_bounds(registers, writes, case.pairs)
+    samples = samples[:bounds[-1][1]]
     config = {"channels": CHANNELS}
-    periods = atr_model.run(config, registers + full_tables(case), samples, case.run_writes)
+    periods = atr_model.run(config, registers + full_tables(case), samples, writes)
 
     used = used_words(periods)
     for table, words in case.extra_words.items():
@@ -521,9 +648,22 @@ def build(builder):
         for word in sorted(words):
             table_writes.append((table_addr(table, word), table_value(case.tables[table](word))))
     setup = registers + table_writes
-    checked = atr_model.run(config, setup, samples, case.run_writes)
+    checked = atr_model.run(config, setup, samples, writes)
     assert [expect_word(p) for p in checked] == [expect_word(p) for p in periods]
     return case, setup, samples, checked
+
+
+def hidden_edge_writes(case, setup, samples, periods):
+    # Every edge write must change the merged errors when it lands in the other period.
+    problems = []
+    config = {"channels": CHANNELS}
+    wanted = [expect_word(p) for p in periods]
+    for number, (period, offset, addr, _, _) in enumerate(case.edge_writes):
+        writes = place_edge_writes(setup, case.run_writes, case.edge_writes, len(samples), flipped=number)
+        if [expect_word(p) for p in atr_model.run(config, setup, samples, writes)] == wanted:
+            problems.append(f"write to 0x{addr:04X} at L {offset:+d} of period {period} "
+                            "gives the same results in the other period")
+    return problems
 
 
 def expect_word(period):
@@ -567,6 +707,11 @@ def check(case, setup, periods):
     for channel in case.never_locked:
         if any(period["lock_status"] >> channel & 1 for period in periods):
             problems.append(f"channel {channel} locks")
+
+    if case.lock_changes:
+        for before, after in zip(periods, periods[1:]):
+            if (before["lock_status"] ^ after["lock_status"]) & 0xFFFF == 0:
+                problems.append(f"LOCK_STATUS unchanged at the period ending at pair {after['last_pair']}")
 
     # small powers
     if case.small_powers:
@@ -628,9 +773,19 @@ def load(folder):
     writes = [(word >> 48, (word >> 32) & 0xFFFF, word & atr_model.MASK32)
               for word in read_hex(folder / "run_writes.hex")]
     expected = read_hex(folder / "expect.hex")
-    if meta != [len(setup), len(samples), len(writes), len(expected)]:
+    edge_writes = [unpack_edge_write(word) for word in read_hex(folder / "edge_writes.hex")]
+    if meta != [len(setup), len(samples), len(writes), len(expected), len(edge_writes)]:
         raise ValueError(f"{folder}: meta.hex does not match the file lengths")
-    return setup, samples, writes, expected
+    return setup, samples, place_edge_writes(setup, writes, edge_writes, len(samples)), expected
+
+
+def pack_edge_write(period, offset, addr, data, strobe):
+    return period << 64 | (offset & 0xFF) << 56 | strobe << 48 | addr << 32 | data
+
+
+def unpack_edge_write(word):
+    return (word >> 64, atr_model.signed(word >> 56, 8), (word >> 32) & 0xFFFF,
+            word & atr_model.MASK32, (word >> 48) & 0xF)
 
 
 def case_channels(setup):
@@ -671,15 +826,17 @@ def main(out_dir):
         case, setup, samples, periods = build(builder)
         folder = Path(out_dir) / case.name
         folder.mkdir(parents=True, exist_ok=True)
-        hex_file(folder / "meta.hex", 8, [len(setup), len(samples), len(case.run_writes), len(periods)])
+        hex_file(folder / "meta.hex", 8,
+                 [len(setup), len(samples), len(case.run_writes), len(periods), len(case.edge_writes)])
         hex_file(folder / "setup.hex", 12, [addr << 32 | data for addr, data in setup])
         hex_file(folder / "samples.hex", 12, [pack_sample(sample) for sample in samples])
         hex_file(folder / "run_writes.hex", 20,
                  [pair << 48 | addr << 32 | data for pair, addr, data in case.run_writes])
         hex_file(folder / "expect.hex", EXPECT_DIGITS, [expect_word(period) for period in periods])
+        hex_file(folder / "edge_writes.hex", 20, [pack_edge_write(*write) for write in case.edge_writes])
         print(summary(case, periods))
         expected, modelled = replay(folder)
-        problems = check(case, setup, periods)
+        problems = check(case, setup, periods) + hidden_edge_writes(case, setup, samples, periods)
         if expected != modelled:
             problems.append("written files do not replay to the same results")
         for problem in problems:

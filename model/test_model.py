@@ -152,6 +152,25 @@ def test_freq_write_acts_next_period():
     assert [p["channels"][0]["SNAP"] for p in periods] == [0x1000, 0x1000, 0x2000, 0x2000]
 
 
+def test_edge_write_placement():
+    setup = single_channel_setup(0, 4, ratio=4, period=8)[:5]
+    freq = chan_addr(0, atr_model.CHAN_FREQ)
+    table = atr_model.table_addr(0, 7)
+    cases = [(atr_model.REG_DEC_RATIO, 0xF, -1, 31), (atr_model.REG_INT_PERIOD, 0xF, 0, 32),
+             (freq, 0xF, 0, 31), (freq, 0xF, 1, 32), (freq, 0x4, -3, 31), (freq, 0x4, -2, 32),
+             (table, 0xF, 1, 31), (table, 0xF, 2, 32)]
+    for addr, strobe, offset, pair in cases:
+        writes = gen_cases.place_edge_writes(setup, [], [(1, offset, addr, 5, strobe)], 96)
+        assert writes == [(pair, addr, 5, strobe)], (hex(addr), strobe, offset, writes)
+
+
+def test_partial_run_write():
+    setup = single_channel_setup(0x12345678, 4, ratio=4, period=8)
+    writes = [(40, chan_addr(0, atr_model.CHAN_FREQ), 0xAABBCCDD, 0x4)]
+    periods = run({"channels": 1}, setup, carrier(4 * 32, 0x12345678), writes)
+    assert [p["channels"][0]["SNAP"] for p in periods] == [0x1234, 0x1234, 0x12BB, 0x12BB]
+
+
 def test_register_field_limits():
     receiver = Receiver(1)
     receiver.write(atr_model.REG_DEC_RATIO, 0)
@@ -294,6 +313,22 @@ def test_case_checks_catch_faults():
     case.run_writes = [(pair, addr, data) for pair, addr, data in case.run_writes
                        if addr != atr_model.REG_INT_PERIOD]
     assert gen_cases.check(case, setup, periods) == ["INT_PERIOD is not written in mid-period"]
+
+    case, setup, periods = written_case(gen_cases.case_status_edges)
+    periods[3]["lock_status"] = periods[2]["lock_status"]
+    assert gen_cases.check(case, setup, periods) == [f"LOCK_STATUS unchanged at the period ending at pair {periods[3]['last_pair']}",
+                                                     f"LOCK_STATUS unchanged at the period ending at pair {periods[4]['last_pair']}"]
+
+    # A table write of the word's own value
+    case, setup, periods = written_case(gen_cases.case_table_edges)
+    _, samples, _, _ = gen_cases.load(CASES / "table_edges")
+    case.edge_writes = [gen_cases.unpack_edge_write(word) for word in gen_cases.read_hex(CASES / "table_edges" / "edge_writes.hex")]
+    period, offset, addr, _, strobe = case.edge_writes[1]
+    case.edge_writes[1] = (period, offset, addr, dict(setup)[addr], strobe)
+    periods = run({"channels": gen_cases.CHANNELS}, setup, samples,
+                  gen_cases.place_edge_writes(setup, case.run_writes, case.edge_writes, len(samples)))
+    problems = gen_cases.hidden_edge_writes(case, setup, samples, periods)
+    assert problems == [f"write to 0x{addr:04X} at L +2 of period 2 gives the same results in the other period"], problems
 
     case, setup, periods = written_case(gen_cases.case_saturation)
     for period in periods:

@@ -13,6 +13,7 @@ module atr_tb;
   localparam int SETUP_MAX = 4096;
   localparam int SAMPLE_MAX = 8192;
   localparam int RUN_WRITE_MAX = 256;
+  localparam int EDGE_WRITE_MAX = 64;
   localparam int PERIOD_MAX = 256;
   localparam int NEVER = 32'h7FFFFFFF;
 
@@ -681,15 +682,17 @@ module atr_tb;
 
   // CASE FILES
   string case_name;
-  logic [31:0] case_meta [4];
+  logic [31:0] case_meta [5];
   logic [47:0] case_setup [SETUP_MAX];
   logic [47:0] case_samples [SAMPLE_MAX];
   logic [79:0] case_run_writes [RUN_WRITE_MAX];
+  logic [79:0] case_edge_writes [EDGE_WRITE_MAX];   // period, offset from L, strobe, address, data
   logic [55:0] case_expect [PERIOD_MAX];
   int setup_count = 0;
   int pair_count = 0;
   int run_write_count = 0;
   int expect_count = 0;
+  int edge_write_count = 0;
 
   task automatic require_file(input string path);
     int fd;
@@ -710,15 +713,19 @@ module atr_tb;
     require_file({folder, "samples.hex"});
     require_file({folder, "run_writes.hex"});
     require_file({folder, "expect.hex"});
+    require_file({folder, "edge_writes.hex"});
     case_meta = '{default: 32'hFFFFFFFF};
     $readmemh({folder, "meta.hex"}, case_meta);
     setup_count = int'(case_meta[0]);
     pair_count = int'(case_meta[1]);
     run_write_count = int'(case_meta[2]);
     expect_count = int'(case_meta[3]);
+    edge_write_count = int'(case_meta[4]);
     if (setup_count < 1 || setup_count > SETUP_MAX || pair_count < 1 || pair_count > SAMPLE_MAX ||
-        run_write_count < 0 || run_write_count > RUN_WRITE_MAX || expect_count < 1 || expect_count >= PERIOD_MAX) begin
-      $display("BENCH FAIL case %s has unusable counts %0d %0d %0d %0d", name, setup_count, pair_count, run_write_count, expect_count);
+        run_write_count < 0 || run_write_count > RUN_WRITE_MAX || expect_count < 1 || expect_count >= PERIOD_MAX ||
+        edge_write_count < 0 || edge_write_count > EDGE_WRITE_MAX) begin
+      $display("BENCH FAIL case %s has unusable counts %0d %0d %0d %0d %0d", name, setup_count, pair_count,
+               run_write_count, expect_count, edge_write_count);
       $fatal(1, "bad case");
     end
     case_setup = '{default: 48'hFFFFFFFFFFFF};
@@ -727,14 +734,15 @@ module atr_tb;
     $readmemh({folder, "setup.hex"}, case_setup);
     $readmemh({folder, "samples.hex"}, case_samples);
     if (run_write_count > 0) $readmemh({folder, "run_writes.hex"}, case_run_writes);
+    if (edge_write_count > 0) $readmemh({folder, "edge_writes.hex"}, case_edge_writes);
     $readmemh({folder, "expect.hex"}, case_expect);
     if (case_setup[setup_count - 1] === 48'hFFFFFFFFFFFF || case_samples[pair_count - 1] === 48'hFFFFFFFFFFFF ||
         case_expect[expect_count - 1] === 56'hFFFFFFFFFFFFFF) begin
       $display("BENCH FAIL case %s has fewer lines than its meta.hex says", name);
       $fatal(1, "bad case");
     end
-    $display("case %s: %0d setup writes, %0d pairs, %0d run writes, %0d periods",
-             name, setup_count, pair_count, run_write_count, expect_count);
+    $display("case %s: %0d setup writes, %0d pairs, %0d run writes, %0d edge writes, %0d periods",
+             name, setup_count, pair_count, run_write_count, edge_write_count, expect_count);
   endtask
 
   // setup writes, tables optional
@@ -769,6 +777,7 @@ module atr_tb;
 
   int periods_done = 0;
   int last_pair_edge [PERIOD_MAX + 1];
+  int err_edge [PERIOD_MAX + 1];      // edge that raised err_valid
   int first_pair_edge = 0;
   int final_pair_edge = 0;
 
@@ -784,6 +793,7 @@ module atr_tb;
       end else begin
         line = case_expect[err_count - 1];
         lock_status_model = line[55:40];
+        err_edge[err_count] = edge_count;
         if ({err_az, err_el, err_quality} !== line[39:0]) begin
           fail($sformatf("%s period %0d: err_az 0x%04h err_el 0x%04h err_quality 0x%02h, expected 0x%04h 0x%04h 0x%02h",
                          case_name, err_count, err_az, err_el, err_quality, line[39:24], line[23:8], line[7:0]));
@@ -965,8 +975,10 @@ module atr_tb;
           dec_at_dump[periods_done] = dec_pairs;
         end
         pairs_in_period = 0;
+        model_edge_writes(periods_done, 1'b1);
         period_pairs = current_period_pairs();
         period_ratio = current_ratio();
+        model_edge_writes(periods_done, 1'b0);
         foreach (pending[i]) begin
           if (transfers[pending[i]].launch_edge >= edge_count) begin
             fail($sformatf("%s: run write to 0x%04h not answered before the last pair of period %0d", case_name,
@@ -985,6 +997,68 @@ module atr_tb;
         end
       end
       @(negedge clk);
+    end
+  endtask
+
+  // WRITES AT THE PERIOD BOUNDARY
+  // Last edge, counted from L, at which a write still acts from the next
+  // period. For a table word it is the last one whose write this period's
+  // interpolation sees.
+  function automatic int last_acting_offset(input logic [15:0] addr, input logic [3:0] strb);
+    if (addr[15]) return 1;
+    if (addr == DEC_RATIO_ADDR || addr == INT_PERIOD_ADDR) return -1;
+    if (addr >= 16'h1000 && addr[5:0] == 6'h00) return (strb == 4'hF) ? 0 : -3;
+    return NEVER;
+  endfunction
+
+  function automatic void model_edge_writes(input int period, input bit acting_next);
+    logic [79:0] line;
+    for (int i = 0; i < edge_write_count; i++) begin
+      line = case_edge_writes[i];
+      if (int'(line[79:64]) == period &&
+          (int'($signed(line[63:56])) <= last_acting_offset(line[47:32], line[51:48])) == acting_next) begin
+        model_write(line[47:32], line[31:0], line[51:48]);
+      end
+    end
+  endfunction
+
+  // Each write is accepted at edge L + offset of its period. AXI edges are the
+  // even edges, so the period's last pairs are held back one cycle when the
+  // parity needs it, and the write is issued at an odd edge.
+  localparam int EDGE_LEAD_PAIRS = 6;
+
+  task automatic write_at_edges();
+    logic [79:0] line;
+    int period;
+    int offset;
+    int target;
+    int id;
+    for (int i = 0; i < edge_write_count; i++) begin
+      line = case_edge_writes[i];
+      period = int'(line[79:64]);
+      offset = int'($signed(line[63:56]));
+      if (last_acting_offset(line[47:32], line[51:48]) == NEVER) begin
+        fail($sformatf("%s: no period-boundary rule for an edge write to 0x%04h", case_name, line[47:32]));
+        continue;
+      end
+      do @(pair_done); while (periods_done != period - 1 || pairs_in_period != period_pairs - EDGE_LEAD_PAIRS);
+      pair_delay = ((final_pair_edge + offset) % 2 + 2) % 2;
+      target = final_pair_edge + 2 * EDGE_LEAD_PAIRS + pair_delay + offset;
+      repeat (target - 5 - edge_count) @(negedge clk);
+      axi_issue(1'b1, line[47:32], line[31:0], line[51:48], id);
+      axi_wait(id);
+      if (transfers[id].accept_edge != target || last_pair_edge[period] != target - offset) begin
+        fail($sformatf("%s: write to 0x%04h accepted at edge %0d, planned for %0d, last pair of period %0d at edge %0d",
+                       case_name, line[47:32], transfers[id].accept_edge, target, period, last_pair_edge[period]));
+      end
+      if (transfers[id].resp != OKAY) begin
+        fail($sformatf("%s: write to 0x%04h at the end of period %0d answered %0d", case_name, line[47:32], period,
+                       transfers[id].resp));
+      end
+      if (verbose) begin
+        $display("%s: write 0x%08h strb %04b to 0x%04h accepted at edge %0d, L + (%0d) of period %0d", case_name,
+                 line[31:0], line[51:48], line[47:32], transfers[id].accept_edge, offset, period);
+      end
     end
   endtask
 
@@ -1049,6 +1123,15 @@ module atr_tb;
     checks_armed = 1'b1;
   endtask
 
+  // Sign-off takes twelve runs at most, so some runs go on with a second case.
+  task automatic reset_between_cases();
+    repeat (40) @(negedge clk);
+    start_core_reset();
+    repeat (6) @(negedge clk);
+    end_core_reset();
+    repeat (8) @(negedge clk);
+  endtask
+
   // TEST: ONE CASE
   // pairs while RUN is 0
   bit junk_on = 1'b0;
@@ -1076,7 +1159,10 @@ module atr_tb;
     join
     start_run();
     status_checked = 0;
-    drive_pairs(1, pair_count);
+    fork
+      drive_pairs(1, pair_count);
+      write_at_edges();
+    join
     finish_outputs();
     if (status_checked == 0) fail($sformatf("%s: no channel STATUS read while running", case_name));
     if (figures) begin
@@ -1086,6 +1172,84 @@ module atr_tb;
     end else begin
       $display("worst merge latency %0d cycles", worst_latency);
     end
+  endtask
+
+  // TEST: READS AT THE MERGED ERROR
+  // LOCK_STATUS changes at the edge V that raises err_valid and PERIOD_COUNT at
+  // the next one. V is planned from the latency of the period before. At the
+  // normal phase the period's last pair is held back one cycle when V + offset
+  // would miss an AXI edge. With axi_phase held high the read is issued at a
+  // rising edge, so that the master's step at the next falling edge takes it
+  // whichever process runs first there.
+  task automatic read_at_merge(input int k, input logic [15:0] addr, input int offset, input bit every_edge = 1'b0);
+    int latency;
+    int delay;
+    int target;
+    int id;
+    logic [31:0] expected;
+    do @(pair_done); while (periods_done != k - 1 || pairs_in_period != period_pairs - 2);
+    latency = err_edge[k - 1] - last_pair_edge[k - 1];
+    delay = every_edge ? 0 : ((final_pair_edge + latency + offset) % 2 + 2) % 2;
+    pair_delay = delay;
+    if (every_edge) axi_mode = 1;
+    target = final_pair_edge + 4 + delay + latency + offset;
+    if (every_edge) begin
+      repeat (target - 3 - edge_count) @(negedge clk);
+      @(posedge clk);
+    end else begin
+      repeat (target - 5 - edge_count) @(negedge clk);
+    end
+    axi_issue(1'b0, addr, 32'h0, 4'h0, id, 1'b1);
+    axi_wait(id);
+    if (every_edge) begin
+      wait (!lock_busy && lock_checked == err_count);
+      @(negedge clk);
+      axi_mode = 0;
+    end
+    if (addr == LOCK_STATUS_ADDR) expected = {16'h0, (offset >= 0) ? case_expect[k - 1][55:40] : case_expect[k - 2][55:40]};
+    else expected = (offset > 0) ? 32'(k) : 32'(k - 1);
+    if (transfers[id].accept_edge != target || err_edge[k] != target - offset) begin
+      fail($sformatf("%s period %0d: read of 0x%04h accepted at edge %0d, planned for %0d, err_valid raised at edge %0d",
+                     case_name, k, addr, transfers[id].accept_edge, target, err_edge[k]));
+    end else if (transfers[id].resp != OKAY || transfers[id].rdata !== expected) begin
+      fail($sformatf("%s period %0d: read of 0x%04h accepted %0d edges after err_valid rose gave 0x%08h resp %0d, expected 0x%08h",
+                     case_name, k, addr, offset, transfers[id].rdata, transfers[id].resp, expected));
+    end
+    if (verbose) begin
+      $display("%s period %0d: read of 0x%04h accepted at edge %0d, axi_phase held high %0d, err_valid raised at edge %0d, data 0x%08h",
+               case_name, k, addr, transfers[id].accept_edge, every_edge, err_edge[k], transfers[id].rdata);
+    end
+  endtask
+
+  task automatic test_status_edges();
+    load_case("status_edges");
+    if (expect_count < 12) fail($sformatf("%s has %0d periods, 12 needed", case_name, expect_count));
+    for (int k = 2; k <= 12 && k <= expect_count; k++) begin
+      if (case_expect[k - 1][55:40] == case_expect[k - 2][55:40]) begin
+        fail($sformatf("%s: LOCK_STATUS is the same after periods %0d and %0d, so the read shows nothing", case_name, k - 1, k));
+      end
+    end
+    setup_case(1'b1);
+    start_run();
+    status_checked = 0;
+    fork
+      drive_pairs(1, pair_count);
+      begin
+        read_at_merge(2, LOCK_STATUS_ADDR, -2);
+        read_at_merge(3, LOCK_STATUS_ADDR, 0);
+        read_at_merge(4, LOCK_STATUS_ADDR, 2);
+        read_at_merge(5, PERIOD_COUNT_ADDR, -2);
+        read_at_merge(6, PERIOD_COUNT_ADDR, 0);
+        read_at_merge(7, PERIOD_COUNT_ADDR, 2);
+        read_at_merge(8, LOCK_STATUS_ADDR, -1, 1'b1);
+        read_at_merge(9, LOCK_STATUS_ADDR, 0, 1'b1);
+        read_at_merge(10, PERIOD_COUNT_ADDR, 0, 1'b1);
+        read_at_merge(11, PERIOD_COUNT_ADDR, 1, 1'b1);
+      end
+    join
+    finish_outputs();
+    if (status_checked == 0) fail($sformatf("%s: no channel STATUS read while running", case_name));
+    $display("worst merge latency %0d cycles", worst_latency);
   endtask
 
   // TEST: TABLES
@@ -1698,14 +1862,29 @@ module atr_tb;
     initial_reset();
     case (test_name)
       "workload": run_case("workload", 1'b1);
-      "band_edges", "unlocked", "muted_sum", "midperiod", "saturation", "weak_locked", "fast_loop": run_case(test_name, 1'b0);
+      "band_edges", "unlocked", "muted_sum", "saturation", "weak_locked", "fast_loop", "config_edges", "table_edges":
+        run_case(test_name, 1'b0);
+      "midperiod": begin
+        run_case("midperiod", 1'b0);
+        reset_between_cases();
+        run_case("config_edges", 1'b0);
+      end
+      "status_edges": test_status_edges();
       "gaps": begin
         gap_limit = 6;
         run_case("workload", 1'b0);
       end
-      "tables": test_tables();
+      "tables": begin
+        test_tables();
+        reset_between_cases();
+        run_case("table_edges", 1'b0);
+      end
       "resets": test_resets();
-      "regs": test_regs();
+      "regs": begin
+        test_regs();
+        reset_between_cases();
+        test_status_edges();
+      end
       default: fail({"unknown test ", test_name});
     endcase
     repeat (4) @(negedge clk);
