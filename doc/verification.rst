@@ -14,8 +14,17 @@ Reference model and cases
 ``model/atr_model.py`` follows ``plan.rst`` per sample pair, with no timing.
 It takes the channel count from ``rtl/atr_pkg.sv``. ``model/gen_cases.py``
 writes the cases that the testbench reads into ``tests/cases/`` and replays
-each through the model; ``model/test_model.py`` holds 26 self-checks, among
+each through the model; ``model/test_model.py`` holds 28 self-checks, among
 them deliberately wrong tables and cases that must be refused.
+
+A case can hold edge writes, each accepted at a given edge of the period
+boundary, counted from L, the edge that takes the period's last pair. The
+generator places each one in the model by the table "Configuration writes
+against the period boundary" of ``interface.rst``, and by the rule that a
+table write accepted at or before L + 1 is seen by that period's
+interpolation. It then moves each write into the other period in turn and
+refuses the case if the merged errors stay the same, so every edge write
+shows at the outputs.
 
 .. list-table::
    :header-rows: 1
@@ -43,6 +52,18 @@ them deliberately wrong tables and cases that must be refused.
      - ``R = 2`` with the loop on, so that up to three loop updates are
        pending; a ``LOCK_MIN`` with bit 12 set decides the lock of half the
        channels
+   * - ``config_edges``
+     - loop off, one edge write at each of 12 period boundaries:
+       ``DEC_RATIO`` and ``INT_PERIOD`` at L - 1, L and L + 1, ``FREQ`` with
+       all strobes at L, L + 1 and L + 2, ``FREQ`` with strobe 0100 at
+       L - 3, L - 2 and L - 1
+   * - ``table_edges``
+     - loop off, every channel locked; a word that the back end reads in the
+       period (the index word, then the one above it) negated at L + 1, L + 2
+       and L + 3
+   * - ``status_edges``
+     - two carriers switched on in alternate periods, so that
+       ``LOCK_STATUS`` changes at every merged error
 
 Testbench
 =========
@@ -56,8 +77,13 @@ every cycle. Every AXI transfer is held to its response time in
 finishes the transfer (a table access accepted two or three edges after a
 period's last pair waits for the back end's reads) and fails on a response at
 any other AXI edge. Only SLVERR may come earlier. ``bash tb/run_bench.sh``
-runs all runs in Verilator (about 1.2 s); sign-off runs the same list from
-``design.json``.
+runs all runs in Verilator (about 2 s, after a build of about two minutes),
+and sign-off runs the same list from ``design.json``.
+
+Sign-off takes twelve runs at most, so the three period-boundary cases run
+as second parts of ``midperiod``, ``tables`` and ``regs``, after a core reset.
+Each also runs alone under its own name (``bash tb/run_bench.sh
++test=config_edges``).
 
 .. list-table::
    :header-rows: 1
@@ -68,7 +94,8 @@ runs all runs in Verilator (about 1.2 s); sign-off runs the same list from
      - sustained pairs every two cycles; prints ``cycles_per_sample_pair``
        (2.0) and ``merge_latency_cycles`` (40, limit 80)
    * - ``band_edges``, ``unlocked``, ``muted_sum``, ``midperiod``,
-       ``saturation``, ``weak_locked``, ``fast_loop``
+       ``saturation``, ``weak_locked``, ``fast_loop``, ``config_edges``,
+       ``table_edges``
      - the case's merged errors and lock flags, and every channel's ``STATUS``
        read while the channels run (the lock counter moves by at most one per
        ``dec`` pair)
@@ -90,6 +117,18 @@ runs all runs in Verilator (about 1.2 s); sign-off runs the same list from
        ``axi_phase`` held high (table and partial channel writes included), and
        in two short runs one table read and one write accepted at each of
        the two edges after a period's last pair at which an access waits
+   * - ``config_edges`` (in ``midperiod``), ``table_edges`` (in ``tables``)
+     - each edge write accepted exactly at its edge and checked for an OKAY
+       response at its response time. The last pairs of a period are held
+       back one cycle where the edge's parity needs it, so each rule is hit on
+       both sides: the last edge that acts on the next period (or on this
+       period's interpolation) and the first edge after it
+   * - ``status_edges`` (in ``regs``)
+     - ``LOCK_STATUS`` read at V - 2, V and V + 2, and ``PERIOD_COUNT`` at
+       the same edges of later periods, where V is the edge that raises
+       ``err_valid``; then, with ``axi_phase`` held high, ``LOCK_STATUS`` at
+       V - 1 and V and ``PERIOD_COUNT`` at V and V + 1. V is planned from the
+       previous period's latency and checked afterwards, one read a period
 
 Sign-off function checks
 ========================
@@ -176,9 +215,7 @@ What is not covered
   therefore not checked by equivalence.
 - The value of ``SNAP`` and ``pos_freq`` before the first dump after a reset
   is not specified.
-- Some outcomes in ``interface.rst`` are not hit at their boundary edge.
-  Mid-period writes are checked only to act from the next period when answered
-  before the period's last pair, not at the last accepting edge in the table.
-  Table writes that meet the back end's reads write the word's own value, so
-  which period sees them is not checked. No read of ``LOCK_STATUS`` or
-  ``PERIOD_COUNT`` is accepted at the edge that raises ``err_valid``.
+- ``status_edges`` plans the edge that raises ``err_valid`` from the
+  latency that the previous period showed, so it relies on the latency being
+  the same in every period (40 cycles in every run so far). A change would
+  fail it as a missed plan, not as a wrong value.
