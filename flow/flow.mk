@@ -139,9 +139,14 @@ report-part: router-check
 # the routed partition with its tree and extracted wires. Every signal pin of
 # the abstract must carry its antenna area, and the check must refuse a copy
 # that lacks the first gate area.
+# The merged view, which the top's sign-off reads in both modes, is joined at
+# each corner from two halves, one with scan_mode low and one with it high,
+# each written in a session of its own. Arcs on which the halves differ are
+# kept under their own value of scan_mode.
 PART_VIEWS := func:slow func:typ func:fast shift:slow shift:fast
+MERGED_CORNERS := slow typ fast
 $(PART_ABSTRACT)/atr_part.lef: $(PART_RESULTS)/6_final.odb $(CONSTRAINTS) $(SCRIPTS)/abstract.tcl \
-		$(SCRIPTS)/abstract_lef.py $(SCRIPTS)/check_lef_antennas.py
+		$(SCRIPTS)/abstract_lef.py $(SCRIPTS)/check_lef_antennas.py $(SCRIPTS)/merge_views.py
 	rm -rf $(PART_ABSTRACT)
 	mkdir -p $(PART_ABSTRACT)
 	for view in $(PART_VIEWS); do \
@@ -150,6 +155,23 @@ $(PART_ABSTRACT)/atr_part.lef: $(PART_RESULTS)/6_final.odb $(CONSTRAINTS) $(SCRI
 			> $(PART_ABSTRACT)/$${view%:*}_$${view#*:}.log 2>&1 \
 			|| { tail $(PART_ABSTRACT)/$${view%:*}_$${view#*:}.log; exit 1; }; \
 	done
+
+	mkdir -p $(PART_ABSTRACT)/merged
+	for corner in $(MERGED_CORNERS); do \
+		for value in 0 1; do \
+			log=$(PART_ABSTRACT)/merged/$${corner}_scan_mode$$value.log; \
+			MODE=merged SCAN_MODE=$$value CORNER=$$corner ABSTRACT_DIR=$(PART_ABSTRACT)/merged \
+				$(call router_session,atr_part,$(PART_RESULTS)) $(SCRIPTS)/abstract.tcl > $$log 2>&1 \
+				|| { tail $$log; exit 1; }; \
+		done; \
+		python3 $(SCRIPTS)/merge_views.py --pin scan_mode --library atr_part_merged_$$corner \
+			$(PART_ABSTRACT)/merged/atr_part_merged_$${corner}_scan_mode0.lib \
+			$(PART_ABSTRACT)/merged/atr_part_merged_$${corner}_scan_mode1.lib \
+			--out $(PART_ABSTRACT)/atr_part_merged_$$corner.lib > $(PART_ABSTRACT)/merged/$$corner.txt \
+			|| { cat $(PART_ABSTRACT)/merged/$$corner.txt; exit 1; }; \
+		cat $(PART_ABSTRACT)/merged/$$corner.txt; \
+	done
+
 	python3 $(SCRIPTS)/abstract_lef.py $(PART_ABSTRACT)/atr_part_bloated.lef \
 		$(PART_ABSTRACT)/metal5_columns.txt $(PART_ABSTRACT)/pin_antennas.txt $@.next
 	python3 $(SCRIPTS)/check_lef_antennas.py $@.next

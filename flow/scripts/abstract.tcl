@@ -13,16 +13,21 @@ read_db $::env(RESULTS_DIR)/6_final.odb
 
 # Each view is written from its mode's constraints without the port driver, in
 # a session with its corner alone. A model carries no mode, so the functional
-# view has the scan controls held low. The tree is built, so the port budgets
-# count from the mean clock arrival and the view holds the insertion delay.
+# view has the scan controls held low, and the merged view is written in two
+# halves, one for each value of scan_mode. The tree is built, so the port
+# budgets count from the mean clock arrival and the view holds the insertion
+# delay.
 set ::clock_tree_built 1
 read_sdc $::env(ATR_ROOT)/constraints/atr_part_views.sdc
 set_propagated_clock [all_clocks]
 source $platform/setRC.tcl
 extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
 
-write_timing_model -library_name atr_part_${mode}_$corner -cell_name atr_part \
-  $out/atr_part_${mode}_$corner.lib
+set name atr_part_${mode}_$corner
+if { $mode == "merged" } {
+  set name ${name}_scan_mode$::env(SCAN_MODE)
+}
+write_timing_model -library_name $name -cell_name atr_part $out/$name.lib
 
 if { $mode == "func" && $corner == "slow" } {
   write_abstract_lef -bloat_occupied_layers $out/atr_part_bloated.lef
