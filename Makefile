@@ -219,17 +219,17 @@ views:
 
 # TIMING VIEW ACCURACY
 # The top's routed layout is timed with the partitions as their timing views,
-# as the top's sign-off reads them, and flat with the partition netlists
-# linked in, in one session a corner. Shift mode is timed with both views of
-# the partition, because the sign-off configuration names the functional view
-# for every mode. Both sessions of a pair must run in one timer. The router
-# is the default, because it searches the paths through the thousand
-# partition pins of a flat session in well under a second, where TIMER took
-# over a minute for each partition.
+# and flat with the partition netlists linked in, in one session a corner.
+# Each mode is timed with its own view of the partition and with the merged
+# view, which the top's sign-off reads in every mode. Both sessions of a pair
+# must run in one timer. The router is the default, because it searches the
+# paths through the thousand partition pins of a flat session in well under a
+# second, where TIMER took over a minute for each partition.
 ACCURACY := $(VIEWS)/model_accuracy.txt
 ACCURACY_WORK := $(VIEWS)/model_accuracy
 ACCURACY_TIMER ?= $(OPENROAD_EXE)
-ACCURACY_SESSIONS := func:slow:func func:fast:func shift:slow:shift shift:fast:shift shift:slow:func shift:fast:func
+ACCURACY_SESSIONS := func:slow:func func:fast:func func:slow:merged func:fast:merged \
+	shift:slow:shift shift:fast:shift shift:slow:merged shift:fast:merged
 
 model-accuracy:
 	rm -rf $(ACCURACY_WORK)

@@ -39,12 +39,15 @@ def pairs(view, flat, groups, column):
 
 
 def stats(found):
-    name, view, flat = max(found, key=lambda pair: abs(pair[1] - pair[2]))
+    optimistic = max(found, key=lambda pair: pair[1] - pair[2])
+    pessimistic = min(found, key=lambda pair: pair[1] - pair[2])
     differences = [view - flat for _, view, flat in found]
     return {
         "count": len(found),
-        "largest": view - flat,
-        "at": name,
+        "optimistic": optimistic[1] - optimistic[2],
+        "optimistic_at": optimistic[0],
+        "pessimistic": pessimistic[1] - pessimistic[2],
+        "pessimistic_at": pessimistic[0],
         "mean": sum(differences) / len(differences),
         "mean_abs": sum(abs(d) for d in differences) / len(differences),
         "view": min(view for _, view, _ in found),
@@ -77,13 +80,15 @@ for session in args.sessions:
 
 # REPORT
 HEAD = "%-6s %-6s %-6s %-6s "
-FIGURES = "%9s %9s %9s %9s %10s %10s  %s"
-TITLES = FIGURES % ("endpoints", "largest", "mean", "mean abs", "worst view", "worst flat", "largest at")
+FIGURES = "%9s %10s %11s %9s %9s %10s %10s  %s, %s"
+TITLES = FIGURES % ("endpoints", "optimistic", "pessimistic", "mean", "mean abs", "worst view", "worst flat",
+                    "optimistic at", "pessimistic at")
 
 
 def figures(values):
-    return FIGURES % (values["count"], "%+.3f" % values["largest"], "%+.3f" % values["mean"],
-                      "%.3f" % values["mean_abs"], "%.3f" % values["view"], "%.3f" % values["flat"], values["at"])
+    return FIGURES % (values["count"], "%+.3f" % values["optimistic"], "%+.3f" % values["pessimistic"],
+                      "%+.3f" % values["mean"], "%.3f" % values["mean_abs"], "%.3f" % values["view"],
+                      "%.3f" % values["flat"], values["optimistic_at"], values["pessimistic_at"])
 
 
 lines = [
@@ -93,12 +98,13 @@ lines = [
     "timer   %s, one corner a session" % args.timer,
     "",
     "A difference is the slack with the partitions' timing views less the flat slack,",
-    "in ns, so a positive figure means that the view is optimistic. Every endpoint",
-    "with a slack in both sessions is compared. A partition pin counts as an",
-    "endpoint with the slack of the worst path through it, which the flat session",
-    "finds through the cell pins of the pin's inner net. The view column names the",
-    "partition's timing view. The top's sign-off reads the functional view in every",
-    "mode.",
+    "in ns, so a positive figure means that the view is optimistic. The optimistic",
+    "and pessimistic columns give the largest difference each way, and the last",
+    "column names the endpoint of each. Every endpoint with a slack in both",
+    "sessions is compared. A partition pin counts as an endpoint with the slack of",
+    "the worst path through it, which the flat session finds through the cell pins",
+    "of the pin's inner net. The view column names the partition's timing view.",
+    "The top's sign-off reads the merged view in every mode.",
     "",
     "The port budgets count from the clock arrival at the register nearest the mean",
     "arrival of the registers that a session sees. The flat session sees the",
