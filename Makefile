@@ -170,15 +170,19 @@ signoff:
 # HAND-OFF VIEWS
 # Per level: routed GDS, LEF abstract, the final netlist with its scan chains,
 # Liberty and constraints per mode and corner, the flow's SPEF, the report of
-# the rule check and a manifest. Each mode's constraints are written with
-# every budget resolved to a number, once for each corner, because a budget
-# counts from a register near that corner's mean clock arrival. The top's
-# abstract leaves the reserved Metal5 tracks and the keep-out open for the
-# SoC. The rule check's report is handed off whatever its verdict, and the
-# manifest records that verdict.
+# the rule check and a manifest, and for the partition the merged Liberty
+# views that the top reads in both modes. Each mode's constraints are written
+# against the ports and clocks alone, once for each corner, because a budget
+# counts from that corner's mean clock arrival. The check must refuse
+# constraints that name a pin inside the block. The top's abstract leaves the
+# reserved Metal5 tracks and the keep-out open for the SoC. The rule check's
+# report is handed off whatever its verdict, and the manifest records that
+# verdict.
 VIEWS := build/views
 VIEW_LEVELS := atr_part atr_top
 VIEW_SETS := func:slow func:typ func:fast shift:slow shift:fast
+MERGED_VIEWS := merged:slow merged:typ merged:fast
+HANDOFF_SDC_CASE := tests/cases/check_handoff_sdc/atr_part_func_slow.sdc
 VIEWS_COMMIT = $(shell git rev-parse HEAD; git --no-optional-locks status --porcelain | grep -q . && echo dirty)
 EXTRACTION_RULES := $(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules
 
@@ -198,6 +202,13 @@ views:
 				$(SCRIPTS)/views.tcl > $$log 2>&1 || { tail $$log; exit 1; }; \
 		done; \
 	done
+	python3 $(SCRIPTS)/check_handoff_sdc.py $(VIEWS)/*/*.sdc > $(VIEWS)/logs/handoff_sdc.log \
+		|| { cat $(VIEWS)/logs/handoff_sdc.log; exit 1; }
+	tail -1 $(VIEWS)/logs/handoff_sdc.log
+	! python3 $(SCRIPTS)/check_handoff_sdc.py $(HANDOFF_SDC_CASE) > $(VIEWS)/logs/handoff_sdc_bad.log
+	grep -q '^FAIL atr_part_func_slow.sdc line .*: -reference_pin names a pin inside the block' \
+		$(VIEWS)/logs/handoff_sdc_bad.log
+
 	python3 $(SCRIPTS)/top_abstract_lef.py $(VIEWS)/atr_top/atr_top.lef --plan $(TOP_PLAN)
 	cp $(PART_ABSTRACT)/atr_part.lef $(PART_ABSTRACT)/atr_part_*.lib $(VIEWS)/atr_part/
 	for level in $(VIEW_LEVELS); do \
@@ -211,8 +222,10 @@ views:
 	$(MAKE) model-accuracy VIEWS_COMMIT="$(VIEWS_COMMIT)"
 
 	for level in $(VIEW_LEVELS); do \
+		models=""; \
+		test $$level = atr_part && models="--models $(MERGED_VIEWS)"; \
 		python3 $(SCRIPTS)/views_manifest.py $(VIEWS)/$$level --level $$level --commit "$(VIEWS_COMMIT)" \
-			--extraction $(EXTRACTION_RULES) --views $(VIEW_SETS) > $(VIEWS)/logs/manifest_$$level.log \
+			--extraction $(EXTRACTION_RULES) --views $(VIEW_SETS) $$models > $(VIEWS)/logs/manifest_$$level.log \
 			|| { cat $(VIEWS)/logs/manifest_$$level.log; exit 1; }; \
 	done
 	cat $(VIEWS)/atr_part/MANIFEST.txt $(VIEWS)/atr_top/MANIFEST.txt

@@ -10,6 +10,8 @@ parser.add_argument("--level", required=True)
 parser.add_argument("--commit", required=True)
 parser.add_argument("--extraction", required=True, help="extraction rules of the flow's SPEF")
 parser.add_argument("--views", nargs="+", required=True, help="MODE:CORNER of each timing view")
+parser.add_argument("--models", nargs="*", default=[],
+                    help="MODE:CORNER of each timing view that has no constraints of its own")
 args = parser.parse_args()
 
 level = args.level
@@ -21,6 +23,8 @@ expected = [
 ]
 views = [view.split(":") for view in args.views]
 expected += [("%s_%s_%s.lib" % (level, mode, corner), "timing", mode, corner) for mode, corner in views]
+expected += [("%s_%s_%s.lib" % (level, mode, corner), "timing", mode, corner)
+             for mode, corner in (model.split(":") for model in args.models)]
 expected += [("%s_%s_%s.sdc" % (level, mode, corner), "constraints", mode, corner) for mode, corner in views]
 expected.append(("%s_rules.txt" % level, "rule check", "-", "-"))
 
