@@ -40,10 +40,12 @@ flat analysis.
      - the final netlist with the stitched scan chains
    * - Liberty timing model
      - one per mode and corner (``func`` at slow, typ and fast, ``shift`` at
-       slow and fast), each written in a session that loads that corner alone
+       slow and fast), each written in a session that loads that corner
+       alone. The partition's set also holds a merged model at slow, typ and
+       fast, which serves both modes.
    * - constraints
-     - the committed SDC of each mode as the timer writes it, with every budget
-       resolved to a number
+     - the committed SDC of each mode, written once per corner with every
+       port delay a number against the block's own ports and clocks
    * - SPEF
      - the flow's single extraction with the kit's rules, which serves every
        timing corner
@@ -58,22 +60,181 @@ The timing models are written without the port driver, since a driver in the
 model would be counted into every arc from the clock port. They carry the
 block's clock insertion delay in their arcs.
 
+Merged partition model
+----------------------
+
+The top's sign-off takes one partition model per corner for every mode, so
+it reads the merged model ``atr_part_merged_CORNER.lib``. Inside the
+partition the two modes differ in one place, the reset path behind ``rst_n``,
+which ``scan_mode`` selects:
+
+- With ``scan_mode`` low, ``rst_n`` ends at the partition's local reset
+  stage. Its setup arc is 0.30 ns at the slow corner.
+- With ``scan_mode`` high, the bypass passes ``rst_n`` through the whole reset
+  tree to every flop. Its setup arc is 4.48 ns.
+
+A model written with ``scan_mode`` free or high would time the bypass in
+``func``, where it is no path. The top's reset copy has 1.56 ns of slack
+there at the slow corner, so with an arc 4.18 ns longer it would miss by
+about 2.6 ns. A model written with it low misses the bypass in ``shift``. The
+functional model, which the top's sign-off read before, was 4.2 ns optimistic
+at ``u_part3/rst_n`` in ``shift``.
+
+Each corner's merged model is therefore written in two sessions, one with
+``scan_mode`` low and one with it high, both with ``scan_en`` free as in the
+layout, and ``flow/scripts/merge_views.py`` joins the two. Arcs on which the
+halves agree are kept once. Where they differ between two pins, every arc
+between those pins is kept from both halves, each under its own value of
+``scan_mode`` (a Liberty ``when`` condition), and the case analysis of each
+mode enables one set. At all three corners only the arcs of ``rst_n`` differ.
+Note that the timer drops an unconditioned arc between two pins whenever a
+conditioned one between them holds, so the hold arcs of ``rst_n`` carry the
+condition too.
+
+With ``scan_en`` free the merged model also holds setup and hold arcs on
+``scan_en`` (2.58 ns and 0.87 ns at the slow corner), which the per-mode
+models lack. The top holds ``scan_en`` constant in both modes, so its
+sign-off does not use them. The scan data arcs (``scan_in`` setup and hold,
+clock to ``scan_out``) are in every model, because the kit's scan flops check
+their scan input whatever the scan enable.
+
+The top's layout flow still reads the functional models, which come out byte
+for byte as before, so the top's layout is unchanged. Its repair does not see
+the bypass arcs, which keep more than 20 ns of slack in ``shift``.
+
+Hand-off constraints
+--------------------
+
+The committed constraints count each port budget from the register whose
+clock arrival is nearest the mean, which they name with ``-reference_pin``. A
+user of the Liberty model cannot find that register, so the constraints in
+the views name only the block's ports and clocks.
+
+- An input delay holds its budget plus the mean clock arrival at the block's
+  registers at that corner, and an output delay its budget less that
+  arrival. A comment above the first delay of each clock gives the arrival.
+- ``axi_clk``, which the block gates from ``clk``, is a virtual clock with
+  the same edges (period 12.902 ns, high for 3.2255 ns). The block's AXI
+  registers take and launch data only at those edges, while the model times
+  them as registers of ``clk``. The AXI port paths therefore get a setup
+  multicycle of 2 and a hold multicycle of 1 between ``axi_clk`` and
+  ``clk``. The views session first shows that no AXI input reaches a
+  register of ``clk`` and no register of ``clk`` drives an AXI output, and
+  stops otherwise.
+- The mean lies midway between the early and the late arrival. The written
+  values are therefore slightly easier on the block than the sign-off's
+  reference register, whose late arrival counts for setup and its early one
+  for hold, so the SoC is never promised more than the block was signed off
+  with.
+
+.. list-table:: Mean clock arrival in the written ``func`` constraints
+   :header-rows: 1
+
+   * - level
+     - clock
+     - slow
+     - typ
+     - fast
+   * - ``atr_part``
+     - ``clk``
+     - 1.065 ns
+     - 0.688 ns
+     - 0.475 ns
+   * - ``atr_top``
+     - ``clk``
+     - 2.748 ns
+     - 1.739 ns
+     - 1.174 ns
+   * - ``atr_top``
+     - ``axi_clk``
+     - 2.640 ns
+     - 1.676 ns
+     - 1.130 ns
+
+In ``shift`` the partition's figures are the same, and the top's ``clk``
+arrives at 2.744 ns at the slow corner and 1.173 ns at the fast one.
+
+``make views`` runs ``flow/scripts/check_handoff_sdc.py`` on every written
+file. It fails on a query of anything but ports and clocks, on
+``-reference_pin``, on a command that is not a known constraint and on a file
+without port delays, and it is seen to fail on an excerpt of the former
+output (``tests/cases/check_handoff_sdc``).
+
+We timed each level's slow model under its hand-off constraints and compared
+the worst slack at every port with that of the routed layout under the
+committed constraints. The model less the layout gives:
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - mode
+     - setup
+     - hold
+   * - ``atr_part``
+     - ``func``, ``shift``
+     - +0.022 to +0.048 ns
+     - +0.001 to +0.063 ns
+   * - ``atr_top``
+     - ``func``
+     - -0.144 to +0.143 ns
+     - -0.126 to +0.150 ns
+   * - ``atr_top``
+     - ``shift``
+     - +0.050 to +0.126 ns
+     - -0.022 to +0.173 ns
+
+The top's reset ports are left out of the ``func`` row. Their bound ignores
+clock latency, which the model holds inside its arcs, so the model shows
+2.653 ns more slack at ``rst_n`` and ``rst_axi_n``. That bound is judged only
+on the block.
+
+Timing model accuracy
+---------------------
+
 The accuracy of the models is measured by timing the top with the partitions
-as their Liberty models, the way the top's sign-off sees them, and again flat
-with the linked partition netlists, in ``func`` and ``shift`` at the slow and
-fast corners. The slack of every endpoint that both sessions share is
-compared, and ``make views`` puts the result in
-``build/views/model_accuracy.txt``. On the paths between the top's own
-registers through the partition pins the views are optimistic by at most
-0.142 ns (setup at the slow corner, ``u_part1/res_chan[2]``) and by 0.060 ns
-on average at the slow corner and 0.030 ns at the fast one. We give 0.15 ns
-as the model's accuracy. Over all endpoints the largest difference is
-0.441 ns (shift hold at ``scan_out[7]``), but that and the other large
-figures at the ports come from the port budgets, which count from the
-register nearest the mean clock arrival: the flat session sees the
+as their Liberty models and again flat with the linked partition netlists,
+in ``func`` and ``shift`` at the slow and fast corners. Each mode is timed
+with its own model and with the merged model that the top's sign-off reads.
+The slack of every endpoint that both sessions share is compared, and ``make
+views`` puts the result in ``build/views/model_accuracy.txt``. A positive
+difference means that the model is optimistic.
+
+On the paths between the top's own registers through the partition pins the
+models are optimistic in every mode, by 0.041 to 0.142 ns in setup and 0.045
+to 0.081 ns in hold at the slow corner (the most at ``u_part1/res_chan[2]``),
+and by 0.018 to 0.070 ns at the fast corner. We give 0.15 ns as the model's
+accuracy. In each mode the merged model gives the same figures as that mode's
+own model, to within 1 ps.
+
+.. list-table:: ``shift``, merged model against flat, all endpoints
+   :header-rows: 1
+
+   * - corner, check
+     - most optimistic
+     - most pessimistic
+   * - slow, setup
+     - +0.380 ns (``scan_out[12]``)
+     - -0.223 ns (``scan_out[7]``)
+   * - slow, hold
+     - +0.232 ns (``u_part3/scan_in[0]``)
+     - -0.441 ns (``scan_out[7]``)
+   * - fast, setup
+     - +0.106 ns (``scan_out[6]``)
+     - -0.039 ns (``err_valid``)
+   * - fast, hold
+     - +0.083 ns (``u_part3/scan_in[0]``)
+     - -0.089 ns (``err_valid``)
+
+At ``u_part3/rst_n`` the merged model is 0.039 ns optimistic in ``shift``
+setup at the slow corner, where the functional model was 4.224 ns optimistic.
+In ``func`` the extremes over all endpoints are +0.363 ns (setup at
+``scan_out[0]``) and -0.285 ns (hold at ``scan_out[6]``) at the slow corner.
+The large figures at the ports come from the port budgets, which count from
+the register nearest the mean clock arrival. The flat session sees the
 partitions' registers too (mean 2.728 ns against 2.845 ns at the slow
 corner) and so picks another register. These figures come from ``make
-views`` at ``2858a72``, on the same layouts.
+views`` at ``95d188f``, on the release layouts.
 
 Clocks and ``axi_phase``
 ========================
@@ -194,7 +355,8 @@ Every top port ends at, or starts from, a register of the block. The budget is
 the delay the SoC may use outside the block, counted from the clock edge at
 the register whose arrival is nearest the mean. Every port also has a minimum
 of 0 ns, so the SoC must not change an input before that edge, and the block
-does not change an output before it.
+does not change an output before it. The constraints in the views count the
+same budgets from the ``clk`` port (Hand-off constraints).
 
 .. list-table::
    :header-rows: 1
@@ -468,14 +630,10 @@ Nothing stands in ``signoff/pending``. These limits of the hand-off remain:
   extra sets; the latch-up rules LU.c and LU.c1 had not finished after the
   command's 180 minutes and are unchecked on the top's GDS. The partition
   passed every extra set.
-- The top's sign-off times ``shift`` with the partition's functional models,
-  since its configuration takes one model per corner. Shift timing across the
-  hierarchy is judged by ``checks/flat.tcl`` on the linked netlists, which
-  passes.
-- The constraints in the views resolve every budget to a number, but still
-  name a register clock pin inside the block as the reference of the port
-  delays, which a user of the Liberty model alone cannot resolve. The
-  budgets themselves are in the table of port budgets above.
 - The top's abstract gives no antenna area for the ten unread AXI inputs
   (``axi_awaddr[1:0]``, ``axi_araddr[1:0]``, ``axi_awprot``, ``axi_arprot``),
   which drive no gate.
+- The top's own models are written per mode, with no merged model. An SoC
+  whose timing takes one model per corner must choose the mode.
+- The models cannot carry the latency-free bound of the top's reset ports,
+  so a timing of the SoC on the top's model does not judge it.

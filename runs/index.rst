@@ -477,3 +477,13 @@ Closure runs
      - 0
      - 3333.12 x 1527.12 um (5.09 mm2)
      - ``signoff.rst``, The decisive run
+   * - ``views_top_timing``
+     - ``atr_top``
+     - sign-off timing, merged partition model
+     - +0.475 ns (``func``), +20.455 ns (``shift``)
+     - 0
+     - +0.189 ns
+     - not run
+     - not run
+     - 3333.12 x 1527.12 um (5.09 mm2)
+     - ``views.rst``

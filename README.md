@@ -58,12 +58,11 @@ another run.
 | coverage | 90% lines and branches | top 99.3%, 98.4%; partition 99.5%, 97.8% | sign-off `coverage` |
 | mutants | 26 of 30, 14 of 20 | top 29 and 20, partition 30 and 19 | sign-off `mutants` |
 | power on the workload | | 99.2 mW (21.9 mW a partition) | sign-off `power` |
-| timing model against flat timing | | views optimistic by at most 0.142 ns between the top's registers | `make views` at `2858a72` |
+| timing model against flat timing | | views optimistic by at most 0.142 ns between the top's registers, in both modes | `make views` at `95d188f` |
 
 Open limits are listed in `doc/integration.rst` (Open items): the top's
-latch-up DRC rules did not finish, the top's shift mode is signed off on the
-partition's functional model (flat timing covers it), and the views' SDC names
-an internal reference pin.
+latch-up DRC rules did not finish, and the top's own timing models are written
+per mode.
 
 ## Building and testing
 
