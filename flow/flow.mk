@@ -142,7 +142,8 @@ report-part: router-check
 # The merged view, which the top's sign-off reads in both modes, is joined at
 # each corner from two halves, one with scan_mode low and one with it high,
 # each written in a session of its own. Arcs on which the halves differ are
-# kept under their own value of scan_mode.
+# kept under their own value of scan_mode. The join must refuse halves of two
+# corners.
 PART_VIEWS := func:slow func:typ func:fast shift:slow shift:fast
 MERGED_CORNERS := slow typ fast
 $(PART_ABSTRACT)/atr_part.lef: $(PART_RESULTS)/6_final.odb $(CONSTRAINTS) $(SCRIPTS)/abstract.tcl \
@@ -171,6 +172,11 @@ $(PART_ABSTRACT)/atr_part.lef: $(PART_RESULTS)/6_final.odb $(CONSTRAINTS) $(SCRI
 			|| { cat $(PART_ABSTRACT)/merged/$$corner.txt; exit 1; }; \
 		cat $(PART_ABSTRACT)/merged/$$corner.txt; \
 	done
+	! python3 $(SCRIPTS)/merge_views.py --pin scan_mode --library atr_part_mixed \
+		$(PART_ABSTRACT)/merged/atr_part_merged_slow_scan_mode0.lib \
+		$(PART_ABSTRACT)/merged/atr_part_merged_fast_scan_mode1.lib \
+		--out $(PART_ABSTRACT)/merged/mixed.lib > $(PART_ABSTRACT)/merged/mixed.log 2>&1
+	grep -q 'the views are of different corners' $(PART_ABSTRACT)/merged/mixed.log
 
 	python3 $(SCRIPTS)/abstract_lef.py $(PART_ABSTRACT)/atr_part_bloated.lef \
 		$(PART_ABSTRACT)/metal5_columns.txt $(PART_ABSTRACT)/pin_antennas.txt $@.next
