@@ -159,6 +159,7 @@ Unchecked and open
   top holds ``scan_en`` constant in both modes, and were not compared with flat
   timing.
 - The top's own models are still per mode, with no merged model.
-- ``flow/scripts/merge_views.py`` refuses two views of different corners (seen
-  once by hand on the slow and fast functional models), but has no bad case
-  of its own in ``tests/cases``.
+- The abstract step shows ``flow/scripts/merge_views.py`` refusing a slow
+  and a fast half, on the halves it has just written. Its other refusals
+  (different pins, a pin that differs outside its arcs) were not seen to
+  fail.
