@@ -487,3 +487,53 @@ Closure runs
      - not run
      - 3333.12 x 1527.12 um (5.09 mm2)
      - ``views.rst``
+   * - K0 (rebuild of ``b52ba0d``)
+     - ``atr_top``
+     - own skew check
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - as release 1.0
+     - ``skew.rst``, The check
+   * - K1
+     - ``atr_top``
+     - detailed route, own skew check
+     - not run
+     - not run
+     - not run
+     - not recorded
+     - not recorded
+     - as release 1.0
+     - ``skew.rst``, Results
+   * - K2
+     - ``atr_top``
+     - detailed route, sign-off timing and routing groups, own checks
+     - +0.456 ns
+     - 0
+     - +0.151 ns
+     - not recorded
+     - 0
+     - as release 1.0
+     - ``skew.rst``, Results
+   * - K3
+     - ``atr_top``
+     - detailed route, own checks
+     - not run
+     - not run
+     - not run
+     - not recorded
+     - not recorded
+     - as release 1.0
+     - ``skew.rst``, Results
+   * - K4
+     - ``atr_top``
+     - detailed route, own checks
+     - +0.031 ns (flat)
+     - 0 (flat)
+     - +0.080 ns (flat)
+     - not recorded
+     - not recorded
+     - as release 1.0
+     - ``skew.rst``, Results
