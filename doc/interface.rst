@@ -515,6 +515,12 @@ wait. With ``RUN`` at 0 the back end reads no table.
 Registers
 ---------
 
+- A write that clears ``CTRL.RUN``, accepted from edge L - 1 to edge L + 6,
+  drops the merged error of the period that ended at L. ``err_valid`` does
+  not pulse for it, and ``LOCK_STATUS`` and ``PERIOD_COUNT`` keep their
+  values. One accepted at L + 7 or later leaves that merged error to complete
+  at edge L + 40 as usual. One accepted at L - 2 or earlier stops the counting
+  before the pair at L, so that period never ends.
 - ``LOCK_STATUS`` changes at the edge that raises ``err_valid`` and
   ``PERIOD_COUNT`` at the next edge. A read accepted at the edge that raises
   ``err_valid`` therefore returns the new flags and the old count, and one
@@ -564,9 +570,9 @@ sums for the merged error of the period that ended at L. That merged error
 follows at edge L + 40. A mask write accepted at or before edge L + 12 acts on
 it. A write accepted at L + 13 or later acts from the next period's merged
 error on. Each merged error therefore uses one mask for all its channels.
-While ``RUN`` is 0 no merged error is formed, and the mask acts on the first
-one after ``RUN`` is set. A core reset clears the mask, and an AXI reset alone
-leaves it as it is.
+A merged error that a ``RUN`` clear drops takes no copy of the mask, so a
+write that it would have seen acts on the next merged error that is formed. A
+core reset clears the mask, and an AXI reset alone leaves it as it is.
 
 Resets
 ======
