@@ -25,6 +25,18 @@ The case comes with the model patch, so the patched testbench needs no
 generator run. In the copy, ``python3 model/gen_cases.py`` rewrites every case
 unchanged apart from ``merge_mask``.
 
+RTL change
+==========
+
+The register file gets ``merge_mask_q`` at offset 0x001C, so the decode-error
+range now starts at 0x0020. The selection unit gets ``mask_q``, a copy of the
+mask taken when its sums clear and shifted with the channels, and a masked
+channel has its ``signal_q`` forced to zero as an unlocked channel does. Both
+new registers have the core reset and no clock gate is added, so the routed
+database gains no gated clock net. The other registers whose next state
+changes are ``resp_q`` and the mask's bits of ``data_q`` in the register file,
+and ``signal_q`` in the selection unit.
+
 Testbench runs
 ==============
 
