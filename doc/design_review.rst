@@ -5,7 +5,8 @@ Design review
 The architecture was reviewed twice, by reviewers who had only the
 requirements and the plan. The first review came before design work. The
 second arrived while design work was under way, and its cases are numbered on
-from the first (17 to 19). Every finding was worked as a concrete failing
+from the first (17 to 19). The merge mask change of release 1.1 was
+reviewed on its own (20 to 22). Every finding was worked as a concrete failing
 case. The table keeps each case, the fix taken into the plan and the
 specification, and the test or run that covers it. The state column says what
 has actually been run on the design.
@@ -187,3 +188,58 @@ Second review
        reserved track as a minimum-width wire.
      - ``checks/rules.py`` on the routed top: every Metal5 trunk lies on the
        middle free track; trunk spacing to supply straps still fails (open)
+
+Review of the merge mask change
+===============================
+
+The merge mask of release 1.1 adds a register and changes the selection
+unit's weights, so the change was reviewed in the same way before its RTL was
+written, from the requirements, ``plan.rst``, ``interface.rst`` and the
+change request.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 40 8 30 18
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by, state
+   * - 20
+     - ``CTRL.RUN`` cleared by a write accepted at L - 1: the pair at L still
+       carries ``dump``, but the specification gave three outcomes for that
+       period (a merged error at L + 40, no table reads, and no merged error
+       while ``RUN`` is 0), so the bench had no expected value.
+     - serious
+     - The released RTL was simulated with the clear at each edge from L - 2
+       to L + 21. ``interface.rst`` now states what it does: a clear accepted
+       from L - 1 to L + 6 drops that period's merged error, and one accepted
+       at L + 7 or later lets it complete. A dropped merged error takes no
+       copy of the mask. No RTL change.
+     - bench checks at L - 2, L - 1, L + 6, L + 7 and L + 20, and the mask
+       with a dropped merged error in the patched bench
+   * - 21
+     - Bringing the new registers' fan-in cones into the routed database as
+       synthesized hangs a new clock gate, and the new flops, on the root
+       net ``clk``, which is a clock trunk. The flops then see only the
+       port-to-gate delay, far outside the block's skew, and ``clk`` is
+       rerouted without its trunk rule.
+     - serious
+     - The RTL change adds no clock gate: both new registers take their
+       enable as a multiplexer, as ``run_q`` and ``period_count_q`` do, so
+       the routed tree gains no gated clock net. The ECO stage connects each
+       new flop's clock pin to a leaf net beside it and its reset to the
+       existing reset nets, and fails if a trunk net is among the changed
+       nets.
+     - own rule check and skew check on the ECO'd top; sign-off ``frozen``
+       (``clock_tree``)
+   * - 22
+     - The ECO's sign-off carries only the release's limits, so a start cell
+       moved by legalization, or unchanged nets rerouted around the new
+       cells, would pass unseen.
+     - minor
+     - The ECO's configuration has a ``[frozen]`` table on the release's
+       routed top and goals of its own on cells added, start cells moved and
+       nets rerouted, derived from the patch.
+     - sign-off ``frozen`` and ``goals`` of ``atr_top_eco``

@@ -537,3 +537,23 @@ Closure runs
      - not recorded
      - as release 1.0
      - ``skew.rst``, Results
+   * - ``atr_part`` (``make signoff`` at 3380e5a)
+     - ``atr_part``
+     - whole sign-off, SIGNOFF PASS
+     - +0.300 ns
+     - 0
+     - +0.103 ns
+     - not recorded
+     - 0
+     - 787.92 x 707.28 um at 69.7%
+     - ``signoff.rst``, Release 1.0.1
+   * - ``atr_top`` (``make signoff`` at 3380e5a)
+     - ``atr_top``
+     - whole sign-off, SIGNOFF PASS
+     - +0.536 ns
+     - 0
+     - +0.161 ns
+     - not recorded
+     - 0
+     - 3333.12 x 1527.12 um (5.09 mm2)
+     - ``signoff.rst``, Release 1.0.1

@@ -7,6 +7,85 @@ builds from the checkout, the partition first, since the top's ``levels``
 check needs the partition's verdict on the same GDS and RTL. The figures
 below are recorded in ``runs/signoff.csv`` (``signoff run ... --record``).
 
+Release 1.0.1: ``make signoff`` at 3380e5a
+==========================================
+
+Release 1.0.1 fixes the findings against release 1.0: the SRAM clock pins
+are held to the block's skew limit (``skew.rst``), the top times shift mode
+on a partition view that holds in both modes and the hand-off constraints
+name only ports and clocks (``views.rst``), and the testbench hits the
+specified outcomes at their boundary edges (``doc/verification.rst``). The
+partition's layout is unchanged.
+
+``make signoff`` was run once from a clean clone of commit ``3380e5a`` with an
+empty ``build/``. It took 60 minutes of wall time, on a machine shared with
+other runs, and ended with exit 0. Its layouts are identical, DEF for DEF,
+to those of the working tree's build. The partition's run ended::
+
+    PASS  drc          3 of 3 items passed, 866 s
+    PASS  goals        1 of 1 items passed, 0 s
+    PASS  record       16 of 16 items passed, 0 s
+    SIGNOFF PASS atr_part: 29 passed; not applicable: frozen, macros, rebuilt, levels, faults
+
+the top's::
+
+    PASS  lvs          11 of 11 items passed, 1058 s
+    PASS  drc          3 of 3 items passed, 1627 s
+    PASS  levels       1 of 1 items passed, 0 s
+    PASS  goals        3 of 3 items passed, 0 s
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF PASS atr_top: 31 passed; not applicable: frozen, rebuilt, faults
+
+and the project's checks ended with ``CHECKS PASS``, the skew check with::
+
+    PASS sram: 8 clock pins, insertion 2.755 to 2.954 ns, skew 0.199 ns
+    PASS block: 13180 clock pins with the SRAMs, skew 0.683 ns
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - ``atr_part``
+     - ``atr_top``
+   * - setup slack, slow corner, ``func``
+     - +0.300 ns
+     - +0.536 ns
+   * - hold slack, worst corner
+     - +0.103 ns
+     - +0.161 ns
+   * - clock latency, skew, port skew (own registers)
+     - 1.224, 0.081, 0.042 ns
+     - 2.952, 0.451, 0.233 ns
+   * - clock slew at typical
+     - 53 ps
+     - 70 ps
+   * - placed cells, utilization
+     - 23,963, 69.7%
+     - 24,255, 59.8% of the core with the macros
+   * - power on the workload
+     - 21.9 mW
+     - 99.3 mW, partitions included
+   * - static IR drop
+     - 0.087%, limit 1.0%
+     - 0.137%, limit 2.0%
+   * - coverage
+     - 99.5% of lines, 97.8% of branches
+     - 99.3% of lines, 98.4% of branches
+   * - mutants
+     - 30 of 30, 19 of 20 in control logic
+     - 29 of 30, 20 of 20 in control logic
+   * - DRC, LVS, router violations
+     - 0 (main and extra rules), clean, 0
+     - 0 (main rules), clean, 0
+
+The project's checks on the same layouts gave: flat timing met in ``func``
+(setup +0.031 ns, hold +0.304 ns slow and +0.080 ns fast) and ``shift``
+(hold +0.304 ns slow, +0.080 ns fast); insertion at most 3.437 ns; skew
+0.106 ns in each partition and 0.683 ns over every clock pin of the block,
+the SRAMs included; 0 violations of each manufacturability rule at both
+levels; every channel 4 stages from the sample port; scan chains of 893
+flops in the partitions and at most 819 at the top, all flushed.
+
 The decisive run: ``make signoff`` at b52ba0d
 =============================================
 
