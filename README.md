@@ -14,18 +14,21 @@ carriers.
 
 ## Status
 
-**Release 1.0 is commit `b52ba0d`.** `make signoff` from a clean checkout of
-it, with `build/` empty, gave **SIGNOFF PASS** at both levels (runs
-`atr_part`, `atr_top`) and `CHECKS PASS` for every one of the project's own
-checks, so the design is signed off (`runs/signoff.rst`, The decisive run).
-`signoff run signoff/NAME.toml --release` also passed at both levels. Later
-commits change documents and run records only. `signoff/pending` is empty.
+**Release 1.0.1 is commit `3380e5a`.** `make signoff` from a clean checkout
+of it, with `build/` empty, gave **SIGNOFF PASS** at both levels and
+`CHECKS PASS` for every one of the project's own checks (`runs/signoff.rst`,
+Release 1.0.1). `signoff/pending` is empty.
+
+| release | commit | changes | figures |
+|---|---|---|---|
+| 1.0 | `b52ba0d` | first signed-off release | SIGNOFF PASS at both levels. Counted with the table SRAMs' clock pins, the block's clock spread was 0.899 ns, over the specification's 0.8 ns: the SRAMs were clocked 0.35 ns ahead of their registers, and `checks/skew.tcl` did not hold them to the limit. The top's sign-off timed shift mode on the partition's functional model, and the hand-off SDC named an internal reference pin. |
+| 1.0.1 | `3380e5a` | two buffers ahead of each SRAM clock pin; the skew check counts the SRAMs; input hold repaired 0.2 ns early in the layout, for flat timing; a partition timing view that holds in both modes for the top's sign-off; hand-off SDC with ports and clocks only; testbench cases at the period-boundary edges | SIGNOFF PASS at both levels, CHECKS PASS; block spread 0.683 ns with the SRAMs; top setup +0.536 ns, hold +0.161 ns. Partition layout unchanged. |
 
 Sizing: the block tracks 8 carriers with 8 table SRAMs, at
 `CHANNELS_PER_PART` = 2. The plan's value of 4 gave 40,553 cells a partition
 and a 7.82 mm2 die, over the 7 mm2 outline, and 2 is the value nearest the
 25,000-cell estimate among those that fit (`runs/sizing.rst`). The sign-off
-command placed 23,963 cells in a partition and 24,163 at the top, 120,015 in
+command placed 23,963 cells in a partition and 24,255 at the top, 120,107 in
 all against the specification's estimate of about 128,000.
 
 RTL freeze is at commit `b599d1d`. The outline is 3333.12 x 1527.12 um
@@ -33,36 +36,35 @@ RTL freeze is at commit `b599d1d`. The outline is 3333.12 x 1527.12 um
 
 ## Targets and results
 
-Figures come from `make signoff` at `b52ba0d` (sign-off runs `atr_part`,
+Figures come from `make signoff` at `3380e5a` (sign-off runs `atr_part`,
 `atr_top` and the project's checks on the same layouts), unless the row names
 another run.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| core clock, setup at 1.08 V, 125 C, 5% OCV | 6.451 ns, slack >= 0 | partition +0.300 ns, top +0.475 ns | sign-off `slack` |
-| hold, slow and fast corners | slack >= 0 | partition +0.103 ns, top +0.189 ns | sign-off `slack` |
+| core clock, setup at 1.08 V, 125 C, 5% OCV | 6.451 ns, slack >= 0 | partition +0.300 ns, top +0.536 ns | sign-off `slack` |
+| hold, slow and fast corners | slack >= 0 | partition +0.103 ns, top +0.161 ns | sign-off `slack` |
+| shift mode at the top, on the partition view of both modes | slack >= 0 | setup +20.455 ns, hold +0.228 ns | sign-off `slack` (`views_top_timing`) |
 | flat timing, functional mode | slack >= 0 | setup +0.031 ns, hold +0.080 ns | `checks/flat.tcl` |
 | flat timing, shift mode | slack >= 0 | hold +0.080 ns | `checks/flat.tcl` |
 | throughput | 2 cycles per sample pair | 2.0 | bench `workload` |
 | end of period to merged error | <= 80 cycles | 40 | bench `workload` |
 | sample port to every mixer | equal, <= 5 cycles | 4 for all 8 channels | `checks/latency.py` |
-| insertion delay | <= 5.1 ns | 3.430 ns | `checks/skew.tcl` |
-| skew in a partition, across the block | <= 0.6 ns, <= 0.8 ns | 0.106 ns, 0.562 ns over every register; the SRAM clock pins are tapped early (2.530 to 2.717 ns), and with them the spread is 0.899 ns | `checks/skew.tcl` |
+| insertion delay | <= 5.1 ns | 3.437 ns | `checks/skew.tcl` |
+| skew in a partition, across the block | <= 0.6 ns, <= 0.8 ns | 0.106 ns, 0.683 ns over every clock pin, the SRAMs' included | `checks/skew.tcl` |
 | outline | <= 7 mm2, about 2.2:1; goals 570,000 and 5,200,000 um2 | 5.09 mm2, 2.18:1; partition 557,280 um2 | sign-off `placement`, `goals` |
 | partition utilization | 68% +/- 2 | 69.7% | sign-off `placement` |
 | channels between partitions | <= 50 um | 40.1 to 40.6 um | `checks/util.sh` |
-| static IR drop | partition 1.0%, top 2.0% | 0.087%, 0.138% | sign-off `ir` |
+| static IR drop | partition 1.0%, top 2.0% | 0.087%, 0.137% | sign-off `ir` |
 | scan chains | <= 1,000 flops | 893 (partition), 819 (top) | `checks/scanshift.py` |
 | manufacturability rules | 0 violations | 0 of each rule at both levels | `checks/rules.py` |
-| DRC, LVS, antennas | clean | clean; top with the main rules (extra rules: 5 of 6 sets clean, latch-up set timed out, run `top_drc_extra`) | sign-off `drc`, `lvs`, `antenna` |
+| DRC, LVS, antennas | clean | clean; top with the main rules (the extra rules are in `runs/signoff.rst`) | sign-off `drc`, `lvs`, `antenna` |
 | coverage | 90% lines and branches | top 99.3%, 98.4%; partition 99.5%, 97.8% | sign-off `coverage` |
 | mutants | 26 of 30, 14 of 20 | top 29 and 20, partition 30 and 19 | sign-off `mutants` |
-| power on the workload | | 99.2 mW (21.9 mW a partition) | sign-off `power` |
+| power on the workload | | 99.3 mW (21.9 mW a partition) | sign-off `power` |
 | timing model against flat timing | | views optimistic by at most 0.142 ns between the top's registers, in both modes | `make views` at `95d188f` |
 
-Open limits are listed in `doc/integration.rst` (Open items): the top's
-latch-up DRC rules did not finish, and the top's own timing models are written
-per mode.
+Open limits are listed in `doc/integration.rst` (Open items).
 
 ## Building and testing
 
