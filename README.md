@@ -44,7 +44,7 @@ another run.
 |---|---|---|---|
 | core clock, setup at 1.08 V, 125 C, 5% OCV | 6.451 ns, slack >= 0 | partition +0.300 ns, top +0.536 ns | sign-off `slack` |
 | hold, slow and fast corners | slack >= 0 | partition +0.103 ns, top +0.161 ns | sign-off `slack` |
-| shift mode at the top, on the partition view of both modes | slack >= 0 | setup +20.455 ns, hold +0.228 ns | sign-off `slack` (`views_top_timing`) |
+| shift mode at the top, on the partition view of both modes | slack >= 0 | setup +19.592 ns, hold +0.236 ns | sign-off `slack` |
 | flat timing, functional mode | slack >= 0 | setup +0.031 ns, hold +0.080 ns | `checks/flat.tcl` |
 | flat timing, shift mode | slack >= 0 | hold +0.080 ns | `checks/flat.tcl` |
 | throughput | 2 cycles per sample pair | 2.0 | bench `workload` |
