@@ -352,7 +352,9 @@ def run(config, setup_writes, samples, run_writes):
     config: {"channels": N}, optional. setup_writes: (addr, data) pairs issued
     while RUN is 0. samples: (SI, SQ, DI, DQ) per pair. run_writes:
     (pair_index, addr, data) or (pair_index, addr, data, strobe), each landing
-    in its register after that pair.
+    in its register after that pair. A write that clears CTRL.RUN ends the run
+    there: no later pair is counted, and when its pair closed a period, that
+    period's merged error is dropped.
     """
     receiver = Receiver((config or {}).get("channels", CHANNELS))
     for addr, data in setup_writes:
@@ -390,6 +392,11 @@ def run(config, setup_writes, samples, run_writes):
 
         for write in writes.get(pair, ()):
             receiver.write(*write)
+
+        if not receiver.running:
+            if dump:
+                periods.pop()
+            break
 
     return periods
 

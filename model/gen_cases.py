@@ -8,7 +8,7 @@ import sys
 from pathlib import Path
 
 import atr_model
-from atr_model import CHAN_FREQ, REG_DEC_RATIO, REG_INT_PERIOD, chan_addr, table_addr
+from atr_model import CHAN_FREQ, REG_CTRL, REG_DEC_RATIO, REG_INT_PERIOD, chan_addr, table_addr
 
 SEED = 20260
 OVERRIDE = "ATR_CHANNELS_PER_PART"
@@ -76,6 +76,7 @@ class Case:
         self.tables = []                  # function word -> complex phasor, per channel
         self.run_writes = []
         self.edge_writes = []             # (period, offset from L, addr, data, strobe)
+        self.run_clears = []              # (period, offset from L), each ending a run of its own
         self.carriers = []
         self.sum_noise = 0.0              # rms LSB per rail
         self.diff_noise = 0.0
@@ -575,8 +576,19 @@ def case_status_edges(rng):
     return case
 
 
+def case_run_edges(rng):
+    case = case_status_edges(rng)
+    case.name = "run_edges"
+    case.description = ("RUN cleared at L - 2, L - 1, L + 6, L + 7 and L + 20, each in a run of its own, "
+                        "with LOCK_STATUS changing at every merged error")
+    case.pairs = 6 * 192
+    case.run_clears = [(2, -2), (3, -1), (2, 6), (3, 7), (2, 20)]
+    return case
+
+
 BUILDERS = [case_workload, case_band_edges, case_unlocked, case_muted_sum, case_midperiod, case_saturation,
-            case_weak_locked, case_fast_loop, case_config_edges, case_table_edges, case_status_edges]
+            case_weak_locked, case_fast_loop, case_config_edges, case_table_edges, case_status_edges,
+            case_run_edges]
 
 
 # WRITES AT THE PERIOD BOUNDARY
@@ -615,6 +627,49 @@ def place_edge_writes(setup, run_writes, edge_writes, limit, flipped=None):
             early = not early
         writes.append((last - 1 if early else last, addr, data, strobe))
     return writes
+
+
+# RUN CLEARED AT THE PERIOD BOUNDARY
+
+RUN_DROP_FIRST = -1
+RUN_DROP_LAST = 6
+
+
+def run_clear_pair(last, offset):
+    # The pair after which a RUN clear accepted at edge L + offset lands. A clear that drops the period's
+    # merged error follows its last pair. One accepted later follows the next pair, which the testbench
+    # drives at L + 2.
+    if offset < RUN_DROP_FIRST:
+        return last - 1
+    if offset <= RUN_DROP_LAST:
+        return last
+    return last + 1
+
+
+def run_clear_problems(case, setup, samples, periods):
+    # Every run starts from pair 1, so a stopped run must give the first merged errors of the whole one.
+    # A restart that kept the channels' state must change the first merged error after it.
+    problems = []
+    config = {"channels": CHANNELS}
+    wanted = [expect_word(p) for p in periods]
+    for period, offset in case.run_clears:
+        where = f"RUN clear at L {offset:+d} of period {period}"
+        if period >= len(periods):
+            problems.append(f"{where}: the whole run has only {len(periods)} periods")
+            continue
+        last = periods[period - 1]["last_pair"]
+        clear = (run_clear_pair(last, offset), REG_CTRL, 0)
+        stopped = [expect_word(p) for p in atr_model.run(config, setup, samples, case.run_writes + [clear])]
+        count = period - 1 if offset <= RUN_DROP_LAST else period
+        if len(stopped) != count:
+            problems.append(f"{where} leaves {len(stopped)} merged errors, {count} expected")
+        if stopped != wanted[:len(stopped)]:
+            problems.append(f"{where} changes the merged errors before it")
+        kept = atr_model.run(config, setup, samples[:last] + samples, case.run_writes)
+        if expect_word(kept[period]) == wanted[0]:
+            problems.append(f"a restart after the {where} that keeps the channels' state "
+                            "gives the same first merged error")
+    return problems
 
 
 # OUTPUT
@@ -776,6 +831,9 @@ def load(folder):
     edge_writes = [unpack_edge_write(word) for word in read_hex(folder / "edge_writes.hex")]
     if meta != [len(setup), len(samples), len(writes), len(expected), len(edge_writes)]:
         raise ValueError(f"{folder}: meta.hex does not match the file lengths")
+
+    # RUN clears end runs of their own and take no part in the whole run.
+    edge_writes = [write for write in edge_writes if write[2] != REG_CTRL]
     return setup, samples, place_edge_writes(setup, writes, edge_writes, len(samples)), expected
 
 
@@ -826,17 +884,19 @@ def main(out_dir):
         case, setup, samples, periods = build(builder)
         folder = Path(out_dir) / case.name
         folder.mkdir(parents=True, exist_ok=True)
+        clears = [(period, offset, REG_CTRL, 0, 0xF) for period, offset in case.run_clears]
         hex_file(folder / "meta.hex", 8,
-                 [len(setup), len(samples), len(case.run_writes), len(periods), len(case.edge_writes)])
+                 [len(setup), len(samples), len(case.run_writes), len(periods), len(case.edge_writes) + len(clears)])
         hex_file(folder / "setup.hex", 12, [addr << 32 | data for addr, data in setup])
         hex_file(folder / "samples.hex", 12, [pack_sample(sample) for sample in samples])
         hex_file(folder / "run_writes.hex", 20,
                  [pair << 48 | addr << 32 | data for pair, addr, data in case.run_writes])
         hex_file(folder / "expect.hex", EXPECT_DIGITS, [expect_word(period) for period in periods])
-        hex_file(folder / "edge_writes.hex", 20, [pack_edge_write(*write) for write in case.edge_writes])
+        hex_file(folder / "edge_writes.hex", 20, [pack_edge_write(*write) for write in case.edge_writes + clears])
         print(summary(case, periods))
         expected, modelled = replay(folder)
-        problems = check(case, setup, periods) + hidden_edge_writes(case, setup, samples, periods)
+        problems = (check(case, setup, periods) + hidden_edge_writes(case, setup, samples, periods)
+                    + run_clear_problems(case, setup, samples, periods))
         if expected != modelled:
             problems.append("written files do not replay to the same results")
         for problem in problems:

@@ -171,6 +171,23 @@ def test_partial_run_write():
     assert [p["channels"][0]["SNAP"] for p in periods] == [0x1234, 0x1234, 0x12BB, 0x12BB]
 
 
+def test_run_clear():
+    setup = single_channel_setup(0x12345678, 4, lock_min=100, ratio=4, period=8)
+    samples = carrier(4 * 32, 0x12345678)
+    whole = run({"channels": 1}, setup, samples, [])
+    ends = []
+    for pair in (63, 64, 65):
+        stopped = run({"channels": 1}, setup, samples, [(pair, atr_model.REG_CTRL, 0)])
+        assert stopped == whole[:len(stopped)]
+        ends.append(len(stopped))
+    assert ends == [1, 1, 2]
+
+
+def test_run_clear_placement():
+    offsets = (-3, -2, -1, 0, 6, 7, 20)
+    assert [gen_cases.run_clear_pair(96, offset) for offset in offsets] == [95, 95, 96, 96, 96, 97, 97]
+
+
 def test_register_field_limits():
     receiver = Receiver(1)
     receiver.write(atr_model.REG_DEC_RATIO, 0)
@@ -296,6 +313,9 @@ def test_cases_pass_their_checks():
     for builder in gen_cases.BUILDERS:
         case, setup, periods = written_case(builder)
         assert gen_cases.check(case, setup, periods) == [], case_name(builder)
+        if case.run_clears:
+            _, samples, _, _ = gen_cases.load(CASES / case_name(builder))
+            assert gen_cases.run_clear_problems(case, setup, samples, periods) == [], case_name(builder)
 
 
 def test_case_checks_catch_faults():
@@ -329,6 +349,23 @@ def test_case_checks_catch_faults():
                   gen_cases.place_edge_writes(setup, case.run_writes, case.edge_writes, len(samples)))
     problems = gen_cases.hidden_edge_writes(case, setup, samples, periods)
     assert problems == [f"write to 0x{addr:04X} at L +2 of period 2 gives the same results in the other period"], problems
+
+    # A clear placed one edge late, and a restart that a kept state would not change
+    case, setup, periods = written_case(gen_cases.case_run_edges)
+    _, samples, _, _ = gen_cases.load(CASES / "run_edges")
+    case.run_clears = [(3, 7)]
+    placement = gen_cases.run_clear_pair
+    gen_cases.run_clear_pair = lambda last, offset: last
+    try:
+        problems = gen_cases.run_clear_problems(case, setup, samples, periods)
+    finally:
+        gen_cases.run_clear_pair = placement
+    assert problems == ["RUN clear at L +7 of period 3 leaves 2 merged errors, 3 expected"], problems
+    case, setup, periods = written_case(gen_cases.case_muted_sum)
+    _, samples, _, _ = gen_cases.load(CASES / "muted_sum")
+    case.run_clears = [(2, 0)]
+    assert gen_cases.run_clear_problems(case, setup, samples, periods) == [
+        "a restart after the RUN clear at L +0 of period 2 that keeps the channels' state gives the same first merged error"]
 
     case, setup, periods = written_case(gen_cases.case_saturation)
     for period in periods:
