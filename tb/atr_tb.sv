@@ -843,17 +843,19 @@ module atr_tb;
   int dec_at_dump [PERIOD_MAX + 1];
   int status_checked = 0;
 
-  // Channel STATUS while running. The lock counter moves by one at most on
-  // every dec pair, so d dec pairs after the dump of period k a channel that
+  // Channel STATUS after a merged error. The lock counter moves by one at most
+  // on every dec pair, so d dec pairs after the dump of period k a channel that
   // LOCK_STATUS shows locked must read lcnt >= 8 - d, and an unlocked one
-  // lcnt <= 7 + d. Reads stop when the next merged error arrives, and
-  // channels above 15 are skipped because LOCK_STATUS has 16 bits.
+  // lcnt <= 7 + d. Once RUN has been cleared every channel reads 0. Reads stop
+  // when the next merged error arrives, and channels above 15 are skipped
+  // because LOCK_STATUS has 16 bits.
   task automatic check_channel_status(input int k);
     int id;
     int distance;
     logic [31:0] status;
     logic [3:0] count;
     bit was_locked;
+    bit stopped;
     if (k > PERIOD_MAX) return;
     for (int c = 0; c < CHANNELS && c < 16 && err_count == k && lock_check_on; c++) begin
       axi_issue(1'b0, 16'h1000 + 16'(64 * c) + 16'h0C, 32'h0, 4'h0, id, 1'b1);
@@ -863,9 +865,12 @@ module atr_tb;
       status = transfers[id].rdata;
       count = status[7:4];
       was_locked = case_expect[k - 1][40 + c];
+      stopped = register_model[int'(CTRL_ADDR)][0] == 1'b0;
       status_checked++;
       if (transfers[id].resp != OKAY || (status & ~32'hF1) != 0 || status[0] != count[3]) begin
         fail($sformatf("%s period %0d: channel %0d STATUS 0x%08h resp %0d", case_name, k, c, status, transfers[id].resp));
+      end else if (stopped) begin
+        if (status != 0) fail($sformatf("%s period %0d: channel %0d STATUS 0x%08h with RUN cleared, expected 0", case_name, k, c, status));
       end else if (was_locked && int'(count) < 8 - distance) begin
         fail($sformatf("%s period %0d: channel %0d locked at the dump but STATUS lcnt %0d after %0d dec pairs",
                        case_name, k, c, count, distance));
@@ -1027,38 +1032,42 @@ module atr_tb;
   // parity needs it, and the write is issued at an odd edge.
   localparam int EDGE_LEAD_PAIRS = 6;
 
-  task automatic write_at_edges();
-    logic [79:0] line;
+  task automatic write_at_edge(input logic [79:0] line);
     int period;
     int offset;
     int target;
     int id;
+    period = int'(line[79:64]);
+    offset = int'($signed(line[63:56]));
+    do @(pair_done); while (periods_done != period - 1 || pairs_in_period != period_pairs - EDGE_LEAD_PAIRS);
+    pair_delay = ((final_pair_edge + offset) % 2 + 2) % 2;
+    target = final_pair_edge + 2 * EDGE_LEAD_PAIRS + pair_delay + offset;
+    repeat (target - 5 - edge_count) @(negedge clk);
+    axi_issue(1'b1, line[47:32], line[31:0], line[51:48], id);
+    axi_wait(id);
+    if (transfers[id].accept_edge != target || last_pair_edge[period] != target - offset) begin
+      fail($sformatf("%s: write to 0x%04h accepted at edge %0d, planned for %0d, last pair of period %0d at edge %0d",
+                     case_name, line[47:32], transfers[id].accept_edge, target, period, last_pair_edge[period]));
+    end
+    if (transfers[id].resp != OKAY) begin
+      fail($sformatf("%s: write to 0x%04h at the end of period %0d answered %0d", case_name, line[47:32], period,
+                     transfers[id].resp));
+    end
+    if (verbose) begin
+      $display("%s: write 0x%08h strb %04b to 0x%04h accepted at edge %0d, L + (%0d) of period %0d", case_name,
+               line[31:0], line[51:48], line[47:32], transfers[id].accept_edge, offset, period);
+    end
+  endtask
+
+  task automatic write_at_edges();
+    logic [79:0] line;
     for (int i = 0; i < edge_write_count; i++) begin
       line = case_edge_writes[i];
-      period = int'(line[79:64]);
-      offset = int'($signed(line[63:56]));
       if (last_acting_offset(line[47:32], line[51:48]) == NEVER) begin
         fail($sformatf("%s: no period-boundary rule for an edge write to 0x%04h", case_name, line[47:32]));
         continue;
       end
-      do @(pair_done); while (periods_done != period - 1 || pairs_in_period != period_pairs - EDGE_LEAD_PAIRS);
-      pair_delay = ((final_pair_edge + offset) % 2 + 2) % 2;
-      target = final_pair_edge + 2 * EDGE_LEAD_PAIRS + pair_delay + offset;
-      repeat (target - 5 - edge_count) @(negedge clk);
-      axi_issue(1'b1, line[47:32], line[31:0], line[51:48], id);
-      axi_wait(id);
-      if (transfers[id].accept_edge != target || last_pair_edge[period] != target - offset) begin
-        fail($sformatf("%s: write to 0x%04h accepted at edge %0d, planned for %0d, last pair of period %0d at edge %0d",
-                       case_name, line[47:32], transfers[id].accept_edge, target, period, last_pair_edge[period]));
-      end
-      if (transfers[id].resp != OKAY) begin
-        fail($sformatf("%s: write to 0x%04h at the end of period %0d answered %0d", case_name, line[47:32], period,
-                       transfers[id].resp));
-      end
-      if (verbose) begin
-        $display("%s: write 0x%08h strb %04b to 0x%04h accepted at edge %0d, L + (%0d) of period %0d", case_name,
-                 line[31:0], line[51:48], line[47:32], transfers[id].accept_edge, offset, period);
-      end
+      write_at_edge(line);
     end
   endtask
 
@@ -1249,6 +1258,81 @@ module atr_tb;
     join
     finish_outputs();
     if (status_checked == 0) fail($sformatf("%s: no channel STATUS read while running", case_name));
+    $display("worst merge latency %0d cycles", worst_latency);
+  endtask
+
+  // TEST: RUN CLEARED AT THE PERIOD BOUNDARY
+  // A RUN clear accepted from L - 1 to L + 6 drops the merged error of the
+  // period that ended at L and leaves LOCK_STATUS and PERIOD_COUNT alone. One
+  // accepted later lets it complete with the usual latency, and one accepted
+  // earlier stops the counting before the pair at L. Each clear ends a run of
+  // its own, and the next run counts the case again from pair 1.
+  localparam int RUN_DROP_LAST = 6;
+  localparam int STOP_TAIL_PAIRS = 16;    // pairs after L, dropped once the clear acts
+
+  task automatic stopped_run(input logic [79:0] line);
+    int period;
+    int offset;
+    int latency;
+    string what;
+    period = int'(line[79:64]);
+    offset = int'($signed(line[63:56]));
+    what = $sformatf("(RUN cleared at L %s %0d of period %0d)", (offset < 0) ? "-" : "+", (offset < 0) ? -offset : offset, period);
+    if (line[47:32] != CTRL_ADDR || line[31:0] != 32'h0 || period < 2 || period >= expect_count) begin
+      fail($sformatf("%s: edge write 0x%08h to 0x%04h in period %0d is no RUN clear that the case can show",
+                     case_name, line[31:0], line[47:32], period));
+      return;
+    end
+
+    start_run();
+    err_limit = (offset > RUN_DROP_LAST) ? period : period - 1;
+    fork
+      drive_pairs(1, last_pair_of(period) + STOP_TAIL_PAIRS);
+      begin
+        write_at_edge(line);
+        model_write(CTRL_ADDR, 32'h0, 4'hF);
+      end
+    join
+    while (edge_count < last_pair_edge[period] + LATENCY_LIMIT) @(negedge clk);
+    finish_outputs();
+
+    if (err_count == period) begin
+      latency = err_edge[period] - last_pair_edge[period];
+      if (latency != err_edge[period - 1] - last_pair_edge[period - 1]) begin
+        fail($sformatf("%s: merged error of period %0d %0d cycles after its last pair, %0d in the period before %s", case_name,
+                       period, latency, err_edge[period - 1] - last_pair_edge[period - 1], what));
+      end
+    end
+    check_read(CTRL_ADDR, what);
+    check_read(LOCK_STATUS_ADDR, what);
+    check_read(PERIOD_COUNT_ADDR, what);
+    for (int c = 0; c < CHANNELS; c++) check_read(16'h100C + 16'(64 * c), what);
+    if (verbose) $display("%s: %0d merged errors in the run %s", case_name, err_count, what);
+  endtask
+
+  task automatic test_run_edges();
+    logic [79:0] clears [$];
+    load_case("run_edges");
+    for (int i = 0; i < edge_write_count; i++) clears.push_back(case_edge_writes[i]);
+    edge_write_count = 0;
+    if (clears.size() == 0) fail($sformatf("%s has no RUN clear", case_name));
+    junk_on = 1'b1;
+    fork
+      drive_junk();
+      begin
+        setup_case(1'b1);
+        junk_on = 1'b0;
+      end
+    join
+    foreach (clears[i]) stopped_run(clears[i]);
+
+    // whole run after the last clear
+    start_run();
+    status_checked = 0;
+    drive_pairs(1, pair_count);
+    finish_outputs();
+    if (status_checked == 0) fail($sformatf("%s: no channel STATUS read while running", case_name));
+    check_read(PERIOD_COUNT_ADDR, "(after the runs with RUN cleared)");
     $display("worst merge latency %0d cycles", worst_latency);
   endtask
 
@@ -1868,7 +1952,10 @@ module atr_tb;
         run_case("midperiod", 1'b0);
         reset_between_cases();
         run_case("config_edges", 1'b0);
+        reset_between_cases();
+        test_run_edges();
       end
+      "run_edges": test_run_edges();
       "status_edges": test_status_edges();
       "gaps": begin
         gap_limit = 6;
