@@ -14,7 +14,7 @@ Reference model and cases
 ``model/atr_model.py`` follows ``plan.rst`` per sample pair, with no timing.
 It takes the channel count from ``rtl/atr_pkg.sv``. ``model/gen_cases.py``
 writes the cases that the testbench reads into ``tests/cases/`` and replays
-each through the model; ``model/test_model.py`` holds 28 self-checks, among
+each through the model; ``model/test_model.py`` holds 30 self-checks, among
 them deliberately wrong tables and cases that must be refused.
 
 A case can hold edge writes, each accepted at a given edge of the period
@@ -25,6 +25,15 @@ table write accepted at or before L + 1 is seen by that period's
 interpolation. It then moves each write into the other period in turn and
 refuses the case if the merged errors stay the same, so every edge write
 shows at the outputs.
+
+A write that clears ``CTRL.RUN`` ends the model's run after its pair. When that
+pair closed a period, the period's merged error is dropped. The generator
+places a clear accepted from L - 1 to L + 6 after the period's last pair, one
+accepted earlier after the pair before, and one accepted later after the pair
+that follows L. Each clear in ``run_edges`` ends a run of its own, so the
+generator requires the stopped run's merged errors to open the whole run's,
+with one fewer where the clear drops the last. It also refuses the case if a
+restart that kept the channels' state would give the same first merged error.
 
 .. list-table::
    :header-rows: 1
@@ -64,6 +73,10 @@ shows at the outputs.
    * - ``status_edges``
      - two carriers switched on in alternate periods, so that
        ``LOCK_STATUS`` changes at every merged error
+   * - ``run_edges``
+     - the ``status_edges`` signal over 6 periods, with ``RUN`` cleared at
+       L - 2 and L + 6 of period 2, at L - 1 and L + 7 of period 3 and at
+       L + 20 of period 2, each in a run of its own
 
 Testbench
 =========
@@ -80,10 +93,10 @@ any other AXI edge. Only SLVERR may come earlier. ``bash tb/run_bench.sh``
 runs all runs in Verilator (about 2 s, after a build of about two minutes),
 and sign-off runs the same list from ``design.json``.
 
-Sign-off takes twelve runs at most, so the three period-boundary cases run
-as second parts of ``midperiod``, ``tables`` and ``regs``, after a core reset.
-Each also runs alone under its own name (``bash tb/run_bench.sh
-+test=config_edges``).
+Sign-off takes twelve runs at most, so the four period-boundary cases run
+as later parts of ``midperiod`` (``config_edges``, then ``run_edges``),
+``tables`` and ``regs``, each after a core reset. Each also runs alone under
+its own name (``bash tb/run_bench.sh +test=config_edges``).
 
 .. list-table::
    :header-rows: 1
@@ -123,6 +136,15 @@ Each also runs alone under its own name (``bash tb/run_bench.sh
        back one cycle where the edge's parity needs it, so each rule is hit on
        both sides: the last edge that acts on the next period (or on this
        period's interpolation) and the first edge after it
+   * - ``run_edges`` (in ``midperiod``)
+     - each ``RUN`` clear accepted exactly at its edge while pairs arrive every
+       two cycles, 16 pairs beyond L. Up to L + 80 there must be no
+       ``err_valid`` for a dropped period, and a completed one must have the
+       latency of the period before. Then ``CTRL``, ``LOCK_STATUS``,
+       ``PERIOD_COUNT`` and every channel's ``STATUS`` (0 with ``RUN`` at 0)
+       are read. ``RUN`` is set again for the next clear, and after the last
+       one the whole case runs. Every run is checked against the case from
+       pair 1
    * - ``status_edges`` (in ``regs``)
      - ``LOCK_STATUS`` read at V - 2, V and V + 2, and ``PERIOD_COUNT`` at
        the same edges of later periods, where V is the edge that raises
@@ -219,3 +241,10 @@ What is not covered
   latency that the previous period showed, so it relies on the latency being
   the same in every period (40 cycles in every run so far). A change would
   fail it as a missed plan, not as a wrong value.
+- A ``RUN`` clear accepted at L - 2 and one accepted at L - 1 show the same
+  at the ports: no merged error for the period, and the channels at zero once
+  ``RUN`` is set again. Whether the pair at L was counted is not visible, so
+  that boundary is checked only through the absence of the merged error.
+- The ``RUN`` clears are tried with pairs arriving every two cycles after L.
+  A clear at L + 7 or later with no pair after L, and table accesses near a
+  ``RUN`` clear, are not tried.
