@@ -42,8 +42,12 @@ sign-off configuration lists these plusargs:
    * - ``+test=band_edges``
      -
    * - ``+test=unlocked``
-     - after a core reset, the ``merge_mask`` case: a mask written with
-       ``RUN`` at 0, writes accepted at L + 11 and L + 12 (on the period that
+     - after a core reset, a run of the ``merge_mask`` case with every channel
+       masked, stopped by a ``RUN`` clear at L + 2 of period 1. The case's own
+       mask is written after the clear, at or before L + 12, so the dropped
+       merged error would have seen it, and the next run's first merged error
+       must use it. Then the case from pair 1, with that mask on its first
+       merged error: writes accepted at L + 11 and L + 12 (on the period that
        ended at L) and at L + 13 and L + 14 (from the next period), locked and
        unlocked channels masked together, the unlocked channels alone in
        mid-run, every channel (reserved bits set too) and every locked

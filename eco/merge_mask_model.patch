@@ -1,5 +1,5 @@
 diff --git a/model/atr_model.py b/model/atr_model.py
-index 8fadef1..c9b9763 100644
+index 141de01..839e88d 100644
 --- a/model/atr_model.py
 +++ b/model/atr_model.py
 @@ -29,6 +29,7 @@ RECIP = reciprocal()
@@ -45,18 +45,18 @@ index 8fadef1..c9b9763 100644
              "err_az": sat16(mean_az),
              "err_el": sat16(mean_el),
              "err_quality": quality,
-@@ -352,7 +358,9 @@ def run(config, setup_writes, samples, run_writes):
-     config: {"channels": N}, optional. setup_writes: (addr, data) pairs issued
-     while RUN is 0. samples: (SI, SQ, DI, DQ) per pair. run_writes:
+@@ -354,7 +360,9 @@ def run(config, setup_writes, samples, run_writes):
      (pair_index, addr, data) or (pair_index, addr, data, strobe), each landing
--    in its register after that pair.
-+    in its register after that pair. The selection unit takes MERGE_MASK after
+     in its register after that pair. A write that clears CTRL.RUN ends the run
+     there: no later pair is counted, and when its pair closed a period, that
+-    period's merged error is dropped.
++    period's merged error is dropped. The selection unit takes MERGE_MASK after
 +    the period's last pair, so a mask write after that pair still acts on the
 +    period's merged error.
      """
      receiver = Receiver((config or {}).get("channels", CHANNELS))
      for addr, data in setup_writes:
-@@ -378,6 +386,9 @@ def run(config, setup_writes, samples, run_writes):
+@@ -380,6 +388,9 @@ def run(config, setup_writes, samples, run_writes):
              channel.step(pair, sample, dec, dump)
  
          if dump:
@@ -66,7 +66,7 @@ index 8fadef1..c9b9763 100644
              result = receiver.back_end()
              result["first_pair"] = period_start
              result["last_pair"] = pair
-@@ -389,7 +400,8 @@ def run(config, setup_writes, samples, run_writes):
+@@ -391,7 +402,8 @@ def run(config, setup_writes, samples, run_writes):
              period_start = pair + 1
  
          for write in writes.get(pair, ()):
@@ -74,22 +74,22 @@ index 8fadef1..c9b9763 100644
 +            if not (dump and write[0] == REG_MERGE_MASK):
 +                receiver.write(*write)
  
-     return periods
- 
+         if not receiver.running:
+             if dump:
 diff --git a/model/gen_cases.py b/model/gen_cases.py
-index 15ed5b5..c298599 100644
+index 2aff1cb..e86bd9b 100644
 --- a/model/gen_cases.py
 +++ b/model/gen_cases.py
 @@ -8,7 +8,7 @@ import sys
  from pathlib import Path
  
  import atr_model
--from atr_model import CHAN_FREQ, REG_DEC_RATIO, REG_INT_PERIOD, chan_addr, table_addr
-+from atr_model import CHAN_FREQ, REG_DEC_RATIO, REG_INT_PERIOD, REG_MERGE_MASK, chan_addr, table_addr
+-from atr_model import CHAN_FREQ, REG_CTRL, REG_DEC_RATIO, REG_INT_PERIOD, chan_addr, table_addr
++from atr_model import CHAN_FREQ, REG_CTRL, REG_DEC_RATIO, REG_INT_PERIOD, REG_MERGE_MASK, chan_addr, table_addr
  
  SEED = 20260
  OVERRIDE = "ATR_CHANNELS_PER_PART"
-@@ -95,6 +95,8 @@ class Case:
+@@ -96,6 +96,8 @@ class Case:
          self.midperiod_writes = False
          self.small_powers = False         # locked channels keep PWR_I + PWR_Q below 256
          self.lock_changes = False         # LOCK_STATUS differs between every two adjacent periods
@@ -98,7 +98,7 @@ index 15ed5b5..c298599 100644
  
      def register_writes(self):
          writes = [(REG_DEC_RATIO, self.dec_ratio - 1), (REG_INT_PERIOD, self.int_period - 1)]
-@@ -102,6 +104,8 @@ class Case:
+@@ -103,6 +105,8 @@ class Case:
              writes.append((chan_addr(channel, atr_model.CHAN_FREQ), freq))
              writes.append((chan_addr(channel, atr_model.CHAN_CTRL), ctrl))
              writes.append((chan_addr(channel, atr_model.CHAN_LOCK_MIN), lock_min))
@@ -107,7 +107,7 @@ index 15ed5b5..c298599 100644
          return writes
  
  
-@@ -575,8 +579,46 @@ def case_status_edges(rng):
+@@ -586,9 +590,46 @@ def case_run_edges(rng):
      return case
  
  
@@ -149,13 +149,13 @@ index 15ed5b5..c298599 100644
 +
 +
  BUILDERS = [case_workload, case_band_edges, case_unlocked, case_muted_sum, case_midperiod, case_saturation,
--            case_weak_locked, case_fast_loop, case_config_edges, case_table_edges, case_status_edges]
-+            case_weak_locked, case_fast_loop, case_config_edges, case_table_edges, case_status_edges,
-+            case_merge_mask]
+             case_weak_locked, case_fast_loop, case_config_edges, case_table_edges, case_status_edges,
+-            case_run_edges]
++            case_run_edges, case_merge_mask]
  
  
  # WRITES AT THE PERIOD BOUNDARY
-@@ -588,6 +630,8 @@ def last_acting_offset(addr, strobe):
+@@ -600,6 +641,8 @@ def last_acting_offset(addr, strobe):
          return 1
      if addr in (REG_DEC_RATIO, REG_INT_PERIOD):
          return -1
@@ -164,7 +164,7 @@ index 15ed5b5..c298599 100644
      if atr_model.CHAN_BASE <= addr and addr % atr_model.CHAN_STRIDE == CHAN_FREQ:
          return 0 if strobe == 0xF else -3
      raise ValueError(f"no period-boundary rule for 0x{addr:04X}")
-@@ -597,8 +641,9 @@ def place_edge_writes(setup, run_writes, edge_writes, limit, flipped=None):
+@@ -609,8 +652,9 @@ def place_edge_writes(setup, run_writes, edge_writes, limit, flipped=None):
      """Return run_writes with every edge write at the model's pair.
  
      A write that acts from the next period lands after the period's second-to-last
@@ -176,7 +176,7 @@ index 15ed5b5..c298599 100644
      """
      writes = list(run_writes)
      previous = 0
-@@ -613,7 +658,10 @@ def place_edge_writes(setup, run_writes, edge_writes, limit, flipped=None):
+@@ -625,7 +669,10 @@ def place_edge_writes(setup, run_writes, edge_writes, limit, flipped=None):
          early = offset <= last_acting_offset(addr, strobe)
          if number == flipped:
              early = not early
@@ -188,7 +188,7 @@ index 15ed5b5..c298599 100644
      return writes
  
  
-@@ -713,6 +761,25 @@ def check(case, setup, periods):
+@@ -768,6 +815,25 @@ def check(case, setup, periods):
              if (before["lock_status"] ^ after["lock_status"]) & 0xFFFF == 0:
                  problems.append(f"LOCK_STATUS unchanged at the period ending at pair {after['last_pair']}")
  
@@ -215,7 +215,7 @@ index 15ed5b5..c298599 100644
      if case.small_powers:
          for period in periods[settled]:
 diff --git a/model/test_model.py b/model/test_model.py
-index fef3bb9..016e242 100644
+index fa0059f..357c287 100644
 --- a/model/test_model.py
 +++ b/model/test_model.py
 @@ -158,7 +158,8 @@ def test_edge_write_placement():
@@ -228,8 +228,8 @@ index fef3bb9..016e242 100644
      for addr, strobe, offset, pair in cases:
          writes = gen_cases.place_edge_writes(setup, [], [(1, offset, addr, 5, strobe)], 96)
          assert writes == [(pair, addr, 5, strobe)], (hex(addr), strobe, offset, writes)
-@@ -171,6 +172,20 @@ def test_partial_run_write():
-     assert [p["channels"][0]["SNAP"] for p in periods] == [0x1234, 0x1234, 0x12BB, 0x12BB]
+@@ -188,6 +189,20 @@ def test_run_clear_placement():
+     assert [gen_cases.run_clear_pair(96, offset) for offset in offsets] == [95, 95, 96, 96, 96, 97, 97]
  
  
 +def test_merge_mask():
@@ -249,9 +249,9 @@ index fef3bb9..016e242 100644
  def test_register_field_limits():
      receiver = Receiver(1)
      receiver.write(atr_model.REG_DEC_RATIO, 0)
-@@ -330,6 +345,16 @@ def test_case_checks_catch_faults():
-     problems = gen_cases.hidden_edge_writes(case, setup, samples, periods)
-     assert problems == [f"write to 0x{addr:04X} at L +2 of period 2 gives the same results in the other period"], problems
+@@ -367,6 +382,16 @@ def test_case_checks_catch_faults():
+     assert gen_cases.run_clear_problems(case, setup, samples, periods) == [
+         "a restart after the RUN clear at L +0 of period 2 that keeps the channels' state gives the same first merged error"]
  
 +    case, setup, periods = written_case(gen_cases.case_merge_mask)
 +    masked = [p for p in periods if p["merge_mask"] == (1 << gen_cases.CHANNELS) - 1]

@@ -1,5 +1,5 @@
 diff --git a/tb/atr_tb.sv b/tb/atr_tb.sv
-index d907908..1ed47c3 100644
+index b46cafb..3b03640 100644
 --- a/tb/atr_tb.sv
 +++ b/tb/atr_tb.sv
 @@ -30,6 +30,7 @@ module atr_tb;
@@ -26,7 +26,7 @@ index d907908..1ed47c3 100644
      for (int c = 0; c < CHANNELS; c++) begin
        register_model[32'h1000 + 64 * c] = 32'h0;
        register_model[32'h1004 + 64 * c] = 32'h0;
-@@ -1007,6 +1010,7 @@ module atr_tb;
+@@ -1012,6 +1015,7 @@ module atr_tb;
    function automatic int last_acting_offset(input logic [15:0] addr, input logic [3:0] strb);
      if (addr[15]) return 1;
      if (addr == DEC_RATIO_ADDR || addr == INT_PERIOD_ADDR) return -1;
@@ -34,14 +34,62 @@ index d907908..1ed47c3 100644
      if (addr >= 16'h1000 && addr[5:0] == 6'h00) return (strb == 4'hF) ? 0 : -3;
      return NEVER;
    endfunction
-@@ -1252,6 +1256,19 @@ module atr_tb;
+@@ -1336,6 +1340,67 @@ module atr_tb;
      $display("worst merge latency %0d cycles", worst_latency);
    endtask
  
 +  // TEST: MERGE MASK
-+  // The case's mask writes, then a core reset clears the mask and an AXI reset alone keeps it.
++  // A merged error that a RUN clear drops takes no copy of the mask. With every
++  // channel masked, RUN is cleared at L + 2 of period 1 and the case's own mask
++  // is written after it, in time for the dropped merged error. The next run's
++  // first merged error must use that mask. Then come the case's mask writes,
++  // and a core reset clears the mask while an AXI reset alone keeps it.
++  localparam int MASK_CLEAR_OFFSET = 2;
++  localparam int MASK_LAST_SEEN = 12;
++
 +  task automatic test_merge_mask();
-+    run_case("merge_mask", 1'b0);
++    logic [31:0] case_mask;
++    int run_writes_kept;
++    int id;
++    load_case("merge_mask");
++    if (case_expect[0][39:0] == 40'h0) fail($sformatf("%s: the first merged error is zero, so a stale mask would not show", case_name));
++    setup_case(1'b1);
++    case_mask = register_model[int'(MERGE_MASK_ADDR)];
++    check_write(MERGE_MASK_ADDR, 32'hFFFF_FFFF);
++
++    // Run stopped in period 1. Its run writes are held back, so that the next run starts with the case's INT_PERIOD.
++    run_writes_kept = run_write_count;
++    run_write_count = 0;
++    start_run();
++    err_limit = 0;
++    fork
++      drive_pairs(1, last_pair_of(1) + STOP_TAIL_PAIRS);
++      begin
++        write_at_edge({16'd1, 8'(MASK_CLEAR_OFFSET), 4'h0, 4'hF, CTRL_ADDR, 32'h0});
++        model_write(CTRL_ADDR, 32'h0, 4'hF);
++        axi_issue(1'b1, MERGE_MASK_ADDR, case_mask, 4'hF, id);
++        axi_wait(id);
++        model_write(MERGE_MASK_ADDR, case_mask, 4'hF);
++        if (transfers[id].resp != OKAY || transfers[id].accept_edge > last_pair_edge[1] + MASK_LAST_SEEN) begin
++          fail($sformatf("%s: mask write after the RUN clear accepted at edge %0d resp %0d, last pair at edge %0d",
++                         case_name, transfers[id].accept_edge, transfers[id].resp, last_pair_edge[1]));
++        end
++      end
++    join
++    while (edge_count < last_pair_edge[1] + LATENCY_LIMIT) @(negedge clk);
++    finish_outputs();
++    run_write_count = run_writes_kept;
++
++    // the case from pair 1
++    start_run();
++    status_checked = 0;
++    fork
++      drive_pairs(1, pair_count);
++      write_at_edges();
++    join
++    finish_outputs();
++    if (status_checked == 0) fail($sformatf("%s: no channel STATUS read while running", case_name));
++
 +    check_write(MERGE_MASK_ADDR, 32'h0000_3C5A);
 +    start_axi_reset();
 +    repeat (5) @(negedge clk);
@@ -54,7 +102,7 @@ index d907908..1ed47c3 100644
    // TEST: TABLES
    function automatic int free_word(input int t, input int start);
      for (int i = 0; i < 256; i++) begin
-@@ -1649,6 +1666,7 @@ module atr_tb;
+@@ -1733,6 +1798,7 @@ module atr_tb;
      check_read(LOCK_STATUS_ADDR, what);
      check_read(PERIOD_COUNT_ADDR, what);
      check_read(CONFIG_ADDR, what);
@@ -62,7 +110,7 @@ index d907908..1ed47c3 100644
    endtask
  
    task automatic read_all_registers(input string what);
-@@ -1674,6 +1692,7 @@ module atr_tb;
+@@ -1758,6 +1824,7 @@ module atr_tb;
      // all ones, then a pattern
      check_write(DEC_RATIO_ADDR, 32'hFFFF_FFFF);
      check_write(INT_PERIOD_ADDR, 32'hFFFF_FFFF);
@@ -70,7 +118,7 @@ index d907908..1ed47c3 100644
      for (int c = 0; c < CHANNELS; c++) begin
        check_write(16'h1000 + 16'(64 * c), 32'hFFFF_FFFF);
        check_write(16'h1004 + 16'(64 * c), 32'hFFFF_FFFF);
-@@ -1687,6 +1706,7 @@ module atr_tb;
+@@ -1771,6 +1838,7 @@ module atr_tb;
      end
      check_write(DEC_RATIO_ADDR, 32'h0000_0005);
      check_write(INT_PERIOD_ADDR, 32'h0000_0063);
@@ -78,7 +126,7 @@ index d907908..1ed47c3 100644
      read_all_registers("(pattern written)");
  
      // read-only registers
-@@ -1703,6 +1723,7 @@ module atr_tb;
+@@ -1787,6 +1855,7 @@ module atr_tb;
      partial_writes(16'h1004 + 16'(64 * (CHANNELS - 2)), "channel CTRL");
      partial_writes(16'h1008 + 16'(64 * (CHANNELS / 2)), "LOCK_MIN");
      partial_writes(INT_PERIOD_ADDR, "INT_PERIOD");
@@ -86,7 +134,7 @@ index d907908..1ed47c3 100644
      check_write(16'h100C + 16'(64 * (CHANNELS / 2)), 32'hFFFF_FFFF, 4'b0010);
      check_read(16'h100C + 16'(64 * (CHANNELS / 2)), "(STATUS after a partial write)");
      check_write(16'h1000 + 16'(64 * (9 % CHANNELS)), 32'hDEAD_BEEF, 4'b0000);
-@@ -1715,7 +1736,7 @@ module atr_tb;
+@@ -1799,7 +1868,7 @@ module atr_tb;
  
      // decode errors and aliasing
      first_absent = 16'h1000 + 16'(64 * CHANNELS);
@@ -95,7 +143,7 @@ index d907908..1ed47c3 100644
                        16'h1010, 16'h1014, 16'h103C, first_absent - 16'h30, first_absent - 16'h04,
                        first_absent, first_absent + 16'h04, first_absent + 16'h08, first_absent + 16'h0C,
                        16'h7000, 16'h7FFC, table_addr(CHANNELS, 0), table_addr(CHANNELS, 255), table_addr(31, 3), 16'hFFFC};
-@@ -1784,6 +1805,7 @@ module atr_tb;
+@@ -1868,6 +1937,7 @@ module atr_tb;
      end
  
      // short run
@@ -103,7 +151,7 @@ index d907908..1ed47c3 100644
      load_case("workload");
      kept = (expect_count > 3) ? 3 : expect_count;
      setup_case(1'b1);
-@@ -1862,8 +1884,14 @@ module atr_tb;
+@@ -1946,8 +2016,14 @@ module atr_tb;
      initial_reset();
      case (test_name)
        "workload": run_case("workload", 1'b1);
