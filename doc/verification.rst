@@ -155,11 +155,12 @@ its own name (``bash tb/run_bench.sh +test=config_edges``).
 Sign-off function checks
 ========================
 
-The figures are from the function runs with the response-time checks, each
-under ``build/signoff/``: coverage from ``h1_part_coverage``, gate-level
-simulation from ``h1_gatesim`` and ``h1_part_gatesim``, and mutants from
-``h1_mutants`` (top's draw) and ``h1_part_mutants`` (partition's draw). Coverage
-is unchanged from the whole run ``part_final``.
+The figures are from the function runs, each under ``build/signoff/``. The
+top's coverage and mutant draw come from ``bench2_top``, the first run with
+``run_edges`` in ``midperiod``. Gate-level simulation comes from
+``h1_gatesim`` and ``h1_part_gatesim``, and the partition's draw from
+``h1_part_mutants``. These three ran before ``run_edges`` was added, so the
+RUN clears have not been simulated on the netlists.
 
 .. list-table::
    :header-rows: 1
@@ -169,7 +170,7 @@ is unchanged from the whole run ``part_final``.
    * - bench
      - every run passes on the RTL
    * - coverage
-     - 99.5% of lines and 97.8% of branches (limits 90%)
+     - 99.3% of lines and 98.4% of branches at the top (limits 90%)
    * - mutants
      - top's draw 29 of 30 over all modules and 20 of 20 in control logic;
        partition's draw 30 of 30 and 19 of 20 (bars 26 and 14)
