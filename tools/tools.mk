@@ -12,14 +12,16 @@ SYNTH_EFFORT ?= medium
 SYNTH_DONT_USE := sg13g2_lgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_sdf* \
     sg13g2_dl* sg13g2_ebufn* sg13g2_einvn* sg13g2_antennanp
 
-# synth_run TOP,OUT_DIR,SDC,SOURCES,BLACKBOXES,LIBS,LEFS
+# The RTL folder, from which synthesis takes the modules that SOURCES leave
+# out, is rtl/ unless RTL_DIR names a patched copy.
+# synth_run TOP,OUT_DIR,SDC,SOURCES,BLACKBOXES,LIBS,LEFS,RTL_DIR
 define synth_run
 	mkdir -p $(2)
 	rm -rf $(2)/stages
 	env TMPDIR=/tmp SYNTH_THREADS=$(SYNTH_THREADS) SYNTH_EFFORT=$(SYNTH_EFFORT) \
 	    SYNTH_LIBS="$(6)" SYNTH_TECH_LEF="$(TECH_LEF)" SYNTH_LEFS="$(7)" \
 	    SYNTH_DONT_USE="$(SYNTH_DONT_USE)" SYNTH_BLACKBOXES="$(5)" \
-	    SYNTH_RTL_DIR="$(CURDIR)/rtl" SYNTH_SOURCES="$(4)" \
+	    SYNTH_RTL_DIR="$(or $(8),$(CURDIR)/rtl)" SYNTH_SOURCES="$(4)" \
 	    SYNTH_SDC="$(3)" SYNTH_SDC_DIR="$(SIGNOFF_HOME)" \
 	    $(SYNTH) --run-record $(2)/run.json $(SYNTH_SCRIPT) $(1) $(2) > $(2)/synth.log 2>&1 \
 	    || { grep -h 'ERROR' $(2)/synth.log; exit 1; }
@@ -63,19 +65,24 @@ endef
 
 # Netlists of the layout carry the scan chains. Their check holds scan_en low
 # and leaves the scan outputs out of the reference and of a copy of the
-# netlist. The synthesis stages still serve as hints.
-# equiv_scan_run TOP,SYNTH_DIR,NETLIST,LIBS,SOURCES,BLACKBOXES
+# netlist. The synthesis stages still serve as hints, and HINTS may add the
+# stages of another synthesis, such as the released one for an ECO'd layout
+# whose unchanged logic keeps the released structure.
+# equiv_scan_run TOP,SYNTH_DIR,NETLIST,LIBS,SOURCES,BLACKBOXES,RTL_DIR,HINTS
 define equiv_scan_run
 	rm -rf $(2)/eqcheck-scan
 	mkdir -p $(2)/eqcheck-scan/in
 	env TMPDIR=/tmp $(SYNTH) ref --top $(1) $(foreach lib,$(4),--lib $(lib)) \
 	    $(foreach box,$(6),--blackbox $(box)) --remove-port scan_out \
 	    --findings $(2)/eqcheck-scan/in/ref.findings -o $(2)/eqcheck-scan/in/ref.v \
-	    -y $(CURDIR)/rtl $(5) > $(2)/eqcheck-scan/ref.log 2>&1 \
+	    -y $(or $(7),$(CURDIR)/rtl) $(5) > $(2)/eqcheck-scan/ref.log 2>&1 \
 	    || { grep -h 'ERROR' $(2)/eqcheck-scan/ref.log; exit 1; }
 	python3 $(TOOLS_DIR)/eqcheck/drop_outputs.py --top $(1) --port scan_out $(3) $(2)/eqcheck-scan/in/netlist.v
 	cp -r $(2)/stages $(2)/eqcheck-scan/in/stages
 	$(call equiv_job,$(1),$(2)/eqcheck-scan,$(4))
+	hints="'in/stages'"; count=0; for dir in $(8); do count=$$((count + 1)); \
+	    cp -r $$dir $(2)/eqcheck-scan/in/hints_$$count; hints="$$hints, 'in/hints_$$count'"; done; \
+	    sed -i "s|^hints: .*|hints: [$$hints]|" $(2)/eqcheck-scan/job.yaml
 	echo 'constants: {scan_en: 0}' >> $(2)/eqcheck-scan/job.yaml
 	$(call equiv_check,$(2)/eqcheck-scan)
 endef
