@@ -119,10 +119,12 @@ equiv-top-layout: $(LAYOUT_TOP_NETLIST) $(TOP_DIR)/atr_top.v
 
 -include flow/flow.mk
 -include checks/checks.mk
+-include flow/eco/eco.mk
 
 # CONTINUOUS INTEGRATION
 # The testbench with coverage and mutants, the flow at full size through
-# detailed routing at both levels, sign-off's early checks on each placed
+# detailed routing at both levels, the ECO of release 1.1 on the routed top
+# (flow/eco/eco.mk), sign-off's early checks on each placed
 # layout and its layout and timing checks on each routed one, equivalence of
 # the routed netlists, and the floorplan and scan targets. Items listed in
 # signoff/pending leave a level open without failing it.
@@ -132,7 +134,7 @@ LAYOUT_GROUPS := placement,macros,grid,routing,antenna,slack,clocks,electrical,s
 
 .PHONY: check check-function check-flow check-early check-layout signoff
 
-check: check-function check-flow check-early check-layout check-routed
+check: check-function check-flow check-eco check-early check-layout check-routed
 	$(MAKE) equiv-part-layout LAYOUT_PART_NETLIST=$(CURDIR)/build/flow/atr_part/final/atr_part.v
 	$(MAKE) equiv-top-layout LAYOUT_TOP_NETLIST=$(CURDIR)/build/flow/atr_top/final/atr_top.v
 
@@ -157,15 +159,18 @@ check-layout: check-flow
 	$(SIGNOFF) run signoff/atr_top.toml --only $(LAYOUT_GROUPS) --out $(SIGNOFF_OUT)/ci_top_layout
 
 # SIGN-OFF
-# Every level rebuilt from this checkout, the whole sign-off run at each
-# level (the partition first, since the top's run needs its verdict), and the
-# project's own checks.
+# Every level rebuilt from this checkout, the ECO'd top included, the whole
+# sign-off run at each level (the partition first, since the top's run needs
+# its verdict), and the project's own checks on both tops.
 signoff:
 	$(MAKE) finish-part abstract-part
 	$(MAKE) finish-top
+	$(MAKE) eco
 	$(SIGNOFF) run signoff/atr_part.toml
 	$(SIGNOFF) run signoff/atr_top.toml
+	$(SIGNOFF) run signoff/atr_top_eco.toml
 	$(MAKE) checks
+	$(MAKE) -f checks/checks.mk checks-eco
 
 # HAND-OFF VIEWS
 # Per level: routed GDS, LEF abstract, the final netlist with its scan chains,
