@@ -57,6 +57,18 @@ checks:
 	done; \
 	if [ -n "$$failed" ]; then echo "CHECKS FAIL:$$failed"; exit 1; fi; echo "CHECKS PASS"
 
+# The same checks on the ECO'd top and the patched RTL, with the released
+# partition. Logs go to build/checks/eco.
+ECO_FINAL ?= $(CHECKS_ROOT)/build/flow/atr_top_eco/final
+ECO_SOURCES ?= $(CHECKS_ROOT)/build/eco
+
+.PHONY: checks-eco
+checks-eco:
+	@$(MAKE) --no-print-directory -f $(CHECKS_DIR)/checks.mk checks CHECKS_BUILD=$(CHECKS_BUILD)/eco \
+		TOP_LAYOUT_DEF=$(ECO_FINAL)/atr_top.def TOP_LAYOUT_NETLIST=$(ECO_FINAL)/atr_top.v \
+		TOP_LAYOUT_SPEF=$(ECO_FINAL)/atr_top.spef LATENCY_TOP_NETLIST=$(ECO_SOURCES)/synth/atr_top/atr_top.v \
+		XCHECK_RTL=$(ECO_SOURCES)/src/rtl
+
 checks-negative:
 	@failed=""; for check in $(CHECKS); do \
 		$(MAKE) --no-print-directory -f $(CHECKS_DIR)/checks.mk check-$$check-negative || failed="$$failed $$check"; \
@@ -73,8 +85,10 @@ define expect_failure
 endef
 
 # X AFTER RESET
+XCHECK_RTL ?= $(CHECKS_ROOT)/rtl
+
 check-xcheck:
-	SIM_COMMAND='$(call sim_four_state,xcheck_tb,files.f)' $(CHECKS_DIR)/xcheck.sh $(CHECKS_ROOT)/rtl $(CHECKS_BUILD)/xcheck
+	SIM_COMMAND='$(call sim_four_state,xcheck_tb,files.f)' $(CHECKS_DIR)/xcheck.sh $(XCHECK_RTL) $(CHECKS_BUILD)/xcheck
 
 # The bad input is the RTL with the reset of bvalid taken out.
 check-xcheck-negative:
