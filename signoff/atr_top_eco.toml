@@ -25,7 +25,8 @@ name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
 name = "atr_part"
 lef = "build/flow/atr_part/abstract/atr_part.lef"
 gds = "build/flow/atr_part/final/atr_part.gds"
-lib = { slow = "build/flow/atr_part/abstract/atr_part_func_slow.lib", typical = "build/flow/atr_part/abstract/atr_part_func_typ.lib", fast = "build/flow/atr_part/abstract/atr_part_func_fast.lib" }
+# The merged view serves both modes, as at the released top.
+lib = { slow = "build/flow/atr_part/abstract/atr_part_merged_slow.lib", typical = "build/flow/atr_part/abstract/atr_part_merged_typ.lib", fast = "build/flow/atr_part/abstract/atr_part_merged_fast.lib" }
 
 [[inserted]]
 hold = { scan_en = 0 }
