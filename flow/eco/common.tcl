@@ -76,13 +76,27 @@ proc eco_tree_cell { master_name } {
   return [regexp {^sg13g2_(buf|inv|dlygate|s?lgcp)} $master_name]
 }
 
-# A leaf clock net drives only registers, macros and partitions.
+# A leaf clock net drives only registers, macros and partitions. A new flop
+# joins only a net without a macro on it, because each SRAM clock pin has a
+# small buffer of its own, sized for that one load.
 proc eco_leaf_net { net } {
   if { [$net getNonDefaultRule] != "NULL" } {
     return 0
   }
   foreach iterm [$net getITerms] {
     if { [$iterm isInputSignal] && [eco_tree_cell [[[$iterm getInst] getMaster] getName]] } {
+      return 0
+    }
+  }
+  return 1
+}
+
+proc eco_flop_leaf_net { net } {
+  if { ![eco_leaf_net $net] } {
+    return 0
+  }
+  foreach iterm [$net getITerms] {
+    if { [$iterm isInputSignal] && [[[$iterm getInst] getMaster] getType] == "BLOCK" } {
       return 0
     }
   }
@@ -98,7 +112,7 @@ proc eco_pick_net { nets x y clock max_fanout } {
     if { [eco_load_count $net] >= $max_fanout } {
       continue
     }
-    if { $clock && ![eco_leaf_net $net] } {
+    if { $clock && ![eco_flop_leaf_net $net] } {
       continue
     }
     if { !$clock && [$net getNonDefaultRule] != "NULL" } {
