@@ -85,7 +85,7 @@ ECO_COMMON := $(ECO_SCRIPTS)/common.tcl
 $(ECO_RESULTS)/eco_1_netlist.odb: $(TOP_RESULTS)/6_final.odb $(ECO_EDITS) $(ECO_SCRIPTS)/netlist.tcl $(ECO_COMMON)
 	$(call eco_step,netlist,$<,$@)
 
-$(ECO_RESULTS)/eco_2_place.odb: $(ECO_RESULTS)/eco_1_netlist.odb $(ECO_SCRIPTS)/place.tcl $(ECO_COMMON) \
+$(ECO_RESULTS)/eco_2_place.odb: $(ECO_RESULTS)/eco_1_netlist.odb $(ECO_EDITS) $(ECO_SCRIPTS)/place.tcl $(ECO_COMMON) \
 		$(SCRIPTS)/padding.tcl
 	$(call eco_step,place,$<,$@)
 

@@ -192,8 +192,8 @@ foreach item $created {
 
 # CONNECTIONS
 # A pin that takes a function of the layout is joined to the nearest of its
-# nets that has room for one more load, a clock pin only to a leaf net. A
-# constant gets a tie cell of its own.
+# nets that has room for one more load. A constant gets a tie cell of its own.
+# The clock pins of new flops are joined in the placement step.
 set ties 0
 set splits 0
 proc driven_net { block spec x y clock } {
@@ -272,6 +272,9 @@ foreach item $created {
       continue
     }
     set clock [expr { [[$iterm getMTerm] getSigType] == "CLOCK" }]
+    if { $clock && [lindex $spec 0] == "class" } {
+      continue
+    }
     set net [driven_net $block $spec $x $y $clock]
     $iterm connect $net
     eco_touch $net
