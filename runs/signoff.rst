@@ -183,6 +183,55 @@ They took 5.8 and 19.2 minutes, while other runs shared the machine. At a
 release of over 10,000 cells the command runs the kit's main DRC rules only,
 and noted so at both levels.
 
+Top DRC with the extra rules again, run ``top_drc_extra2``
+=========================================================
+
+The top's GDS of release 1.0 (rebuilt from ``bbc204d``, identical to the
+release) was checked once more with the kit's extra rules, by ``signoff run``
+on an uncommitted copy of ``signoff/atr_top.toml`` with ``extra_rules = true``,
+``patience = 2`` (a time-out of 360 minutes) and ``--only drc``, started at
+the beginning of a session with nothing else of ours beside it at first. We
+stopped it after five hours. By then every rule set but two had finished
+with no marker:
+
+.. list-table::
+   :header-rows: 1
+
+   * - rule set
+     - finished after
+     - markers
+   * - extra set 2 (LU.d)
+     - 0 h 52 min
+     - 0
+   * - extra set 1 (LU.a)
+     - 1 h 14 min
+     - 0
+   * - extra set 3 (LU.d1)
+     - 1 h 50 min
+     - 0
+   * - extra set 5
+     - 1 h 52 min
+     - 0
+   * - wells, front end
+     - 2 h 15 min
+     - 0
+   * - back end
+     - 2 h 37 min
+     - 0
+   * - extra set 0 (well, buried layer and active rules, 179 checks)
+     - not finished after 4 h 54 min
+     - unknown
+   * - extra set 4 (LU.c, LU.c1)
+     - not finished after 4 h 54 min
+     - unknown
+
+The deck prints no progress within a set, so how far the latch-up rules
+LU.c and LU.c1 got is not known. Extra set 0 had finished clean in the first
+run (``top_drc_extra``), so over both runs every rule set of the kit is clean
+on the top's GDS except LU.c and LU.c1, which are still unchecked there. The
+partition passes them in every whole run. The machine carried other runs for
+most of the five hours, which the first run did not.
+
 Top DRC with the extra rules, run ``top_drc_extra``
 ===================================================
 
