@@ -192,9 +192,17 @@ VIEWS_COMMIT = $(shell git rev-parse HEAD; git --no-optional-locks status --porc
 EXTRACTION_RULES := $(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules
 
 .PHONY: views model-accuracy
+# Release 1.1 hands off the ECO'd top, so the top's views come from the ECO's
+# final database.
+VIEW_RESULTS_atr_part = $(PART_RESULTS)
+VIEW_RESULTS_atr_top = $(ECO_RESULTS)
+VIEW_FINAL_atr_part = $(ATR_BUILD)/atr_part/final
+VIEW_FINAL_atr_top = $(ECO_WORK)/final
+
 views:
 	$(MAKE) finish-part abstract-part
 	$(MAKE) finish-top
+	$(MAKE) eco
 	rm -rf $(VIEWS)
 	mkdir -p $(VIEWS)/logs $(addprefix $(VIEWS)/,$(VIEW_LEVELS))
 
@@ -203,7 +211,7 @@ views:
 			log=$(VIEWS)/logs/$${level}_$${view%:*}_$${view#*:}.log; \
 			LEVEL=$$level MODE=$${view%:*} CORNER=$${view#*:} VIEWS_DIR=$(CURDIR)/$(VIEWS)/$$level \
 			PART_VIEWS_DIR=$(PART_ABSTRACT) \
-				$(call router_session,$$level,$(ATR_BUILD)/$$level/results/ihp-sg13g2/$$level/base) \
+				$(call router_session,$$level,$$(test $$level = atr_top && echo $(VIEW_RESULTS_atr_top) || echo $(VIEW_RESULTS_atr_part))) \
 				$(SCRIPTS)/views.tcl > $$log 2>&1 || { tail $$log; exit 1; }; \
 		done; \
 	done
@@ -216,15 +224,16 @@ views:
 
 	python3 $(SCRIPTS)/top_abstract_lef.py $(VIEWS)/atr_top/atr_top.lef --plan $(TOP_PLAN)
 	cp $(PART_ABSTRACT)/atr_part.lef $(PART_ABSTRACT)/atr_part_*.lib $(VIEWS)/atr_part/
-	for level in $(VIEW_LEVELS); do \
-		cp $(ATR_BUILD)/$$level/final/$$level.gds $(ATR_BUILD)/$$level/final/$$level.v $(VIEWS)/$$level/; \
-		cp $(ATR_BUILD)/$$level/results/ihp-sg13g2/$$level/base/6_final.spef $(VIEWS)/$$level/$$level.spef; \
-	done
+	cp $(VIEW_FINAL_atr_part)/atr_part.gds $(VIEW_FINAL_atr_part)/atr_part.v $(VIEWS)/atr_part/
+	cp $(VIEW_RESULTS_atr_part)/6_final.spef $(VIEWS)/atr_part/atr_part.spef
+	cp $(VIEW_FINAL_atr_top)/atr_top.gds $(VIEW_FINAL_atr_top)/atr_top.v $(VIEWS)/atr_top/
+	cp $(VIEW_FINAL_atr_top)/atr_top.spef $(VIEWS)/atr_top/atr_top.spef
 
 	$(call rules_run,$(PART_LAYOUT_DEF),) > $(VIEWS)/atr_part/atr_part_rules.txt || true
-	$(call rules_run,$(TOP_LAYOUT_DEF),$(TOP_EXTRA_LEFS)) > $(VIEWS)/atr_top/atr_top_rules.txt || true
+	$(call rules_run,$(VIEW_FINAL_atr_top)/atr_top.def,$(TOP_EXTRA_LEFS)) > $(VIEWS)/atr_top/atr_top_rules.txt || true
 
-	$(MAKE) model-accuracy VIEWS_COMMIT="$(VIEWS_COMMIT)"
+	$(MAKE) model-accuracy VIEWS_COMMIT="$(VIEWS_COMMIT)" TOP_LAYOUT_NETLIST=$(VIEW_FINAL_atr_top)/atr_top.v \
+		TOP_LAYOUT_SPEF=$(VIEW_FINAL_atr_top)/atr_top.spef
 
 	for level in $(VIEW_LEVELS); do \
 		models=""; \
