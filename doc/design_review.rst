@@ -217,8 +217,9 @@ change request.
        from L - 1 to L + 6 drops that period's merged error, and one accepted
        at L + 7 or later lets it complete. A dropped merged error takes no
        copy of the mask. No RTL change.
-     - bench checks at L - 2, L - 1, L + 6, L + 7 and L + 20, and the mask
-       with a dropped merged error in the patched bench
+     - bench run ``midperiod`` (case ``run_edges``, clears at L - 2, L - 1,
+       L + 6, L + 7 and L + 20): passes on the released RTL; the patched
+       bench's mask check with a dropped merged error: passes
    * - 21
      - Bringing the new registers' fan-in cones into the routed database as
        synthesized hangs a new clock gate, and the new flops, on the root
@@ -232,8 +233,9 @@ change request.
        new flop's clock pin to a leaf net beside it and its reset to the
        existing reset nets, and fails if a trunk net is among the changed
        nets.
-     - own rule check and skew check on the ECO'd top; sign-off ``frozen``
-       (``clock_tree``)
+     - ECO run E4 (``runs/eco.rst``): 0 trunk nets changed, rule check 0,
+       sign-off ``clocks`` and ``frozen`` pass. Runs E2 and E3 show the
+       failure this guards against
    * - 22
      - The ECO's sign-off carries only the release's limits, so a start cell
        moved by legalization, or unchanged nets rerouted around the new
@@ -242,4 +244,4 @@ change request.
      - The ECO's configuration has a ``[frozen]`` table on the release's
        routed top and goals of its own on cells added, start cells moved and
        nets rerouted, derived from the patch.
-     - sign-off ``frozen`` and ``goals`` of ``atr_top_eco``
+     - sign-off ``frozen`` and ``goals`` of ``atr_top-eco`` (``runs/eco.rst``)
