@@ -61,7 +61,7 @@ extra_rules = false
 start = "build/flow/atr_top/final/atr_top.def"
 keep = ["placement", "ports", "pins", "pin_order", "outline", "clock_tree"]
 except = [
-  "u_regs.merge_mask_q*", "u_backend.u_select.mask_q*", "clkbuf_29_12_0_clk", "clkbuf_30_10__f_clk",
+  "u_regs.merge_mask_q*", "u_backend.u_select.mask_q*", "eco_clkbuf_*",
   "_17984_", "_17985_", "_18000_", "_18001_", "_18002_", "_18004_", "_18005_", "_18006_",
   "_18011_", "_18012_", "_18013_", "_18016_", "_18017_", "_18018_", "_18019_", "_18020_",
   "_18021_", "_18022_", "_18030_", "_18031_", "_18032_", "_18034_", "_18035_", "_18036_",
@@ -73,17 +73,17 @@ except = [
   "_18108_", "_18114_", "_18115_", "_18116_", "_18117_", "_18118_", "_18119_", "_19147_",
   "_19148_",
 ]
-reason = "the 16 new flops of MERGE_MASK and its copy in the selection unit join the clock tree as sinks of the leaf buffers clkbuf_29_12_0_clk and clkbuf_30_10__f_clk; the 73 gates named are the released read-data and response logic of the register file, which the patched cones of data_q[7:0] and resp_q replace and which the ECO removes once they have no load"
+reason = "the 16 new flops of MERGE_MASK and its copy in the selection unit join the clock tree as sinks of new leaf buffers (eco_clkbuf_*), since the released leaf nets near them are full; the 73 gates named are the released read-data and response logic of the register file, which the patched cones of data_q[7:0] and resp_q replace and which the ECO removes once they have no load"
 
 # ECO TARGETS
-# From the patch, as runs/eco.rst derives them: 16 flops, 23 one-gate
-# corrections, 133 gates of the recopied read-data and response cones and an
-# allowance for hold repair; the swept gates of those cones; no start cell
-# moved or resized; the nets whose pins change and the neighbours that the
-# router moves to reach the new cells.
+# From the patch, as runs/eco.rst derives them: 16 flops, their leaf
+# buffers, 23 one-gate corrections, 133 gates of the recopied read-data and
+# response cones and an allowance for hold repair; the swept gates of those
+# cones; no start cell moved or resized; the nets whose pins change and the
+# neighbours that the router moves to reach the new cells.
 [[goal]]
 figure = "cells_added"
-max = 250
+max = 240
 
 [[goal]]
 figure = "cells_removed"
@@ -99,4 +99,4 @@ max = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max = 700
+max = 550
