@@ -14,8 +14,26 @@ Reference model and cases
 ``model/atr_model.py`` follows ``plan.rst`` per sample pair, with no timing.
 It takes the channel count from ``rtl/atr_pkg.sv``. ``model/gen_cases.py``
 writes the cases that the testbench reads into ``tests/cases/`` and replays
-each through the model; ``model/test_model.py`` holds 26 self-checks, among
+each through the model; ``model/test_model.py`` holds 30 self-checks, among
 them deliberately wrong tables and cases that must be refused.
+
+A case can hold edge writes, each accepted at a given edge of the period
+boundary, counted from L, the edge that takes the period's last pair. The
+generator places each one in the model by the table "Configuration writes
+against the period boundary" of ``interface.rst``, and by the rule that a
+table write accepted at or before L + 1 is seen by that period's
+interpolation. It then moves each write into the other period in turn and
+refuses the case if the merged errors stay the same, so every edge write
+shows at the outputs.
+
+A write that clears ``CTRL.RUN`` ends the model's run after its pair. When that
+pair closed a period, the period's merged error is dropped. The generator
+places a clear accepted from L - 1 to L + 6 after the period's last pair, one
+accepted earlier after the pair before, and one accepted later after the pair
+that follows L. Each clear in ``run_edges`` ends a run of its own, so the
+generator requires the stopped run's merged errors to open the whole run's,
+with one fewer where the clear drops the last. It also refuses the case if a
+restart that kept the channels' state would give the same first merged error.
 
 .. list-table::
    :header-rows: 1
@@ -43,6 +61,22 @@ them deliberately wrong tables and cases that must be refused.
      - ``R = 2`` with the loop on, so that up to three loop updates are
        pending; a ``LOCK_MIN`` with bit 12 set decides the lock of half the
        channels
+   * - ``config_edges``
+     - loop off, one edge write at each of 12 period boundaries:
+       ``DEC_RATIO`` and ``INT_PERIOD`` at L - 1, L and L + 1, ``FREQ`` with
+       all strobes at L, L + 1 and L + 2, ``FREQ`` with strobe 0100 at
+       L - 3, L - 2 and L - 1
+   * - ``table_edges``
+     - loop off, every channel locked; a word that the back end reads in the
+       period (the index word, then the one above it) negated at L + 1, L + 2
+       and L + 3
+   * - ``status_edges``
+     - two carriers switched on in alternate periods, so that
+       ``LOCK_STATUS`` changes at every merged error
+   * - ``run_edges``
+     - the ``status_edges`` signal over 6 periods, with ``RUN`` cleared at
+       L - 2 and L + 6 of period 2, at L - 1 and L + 7 of period 3 and at
+       L + 20 of period 2, each in a run of its own
 
 Testbench
 =========
@@ -56,8 +90,13 @@ every cycle. Every AXI transfer is held to its response time in
 finishes the transfer (a table access accepted two or three edges after a
 period's last pair waits for the back end's reads) and fails on a response at
 any other AXI edge. Only SLVERR may come earlier. ``bash tb/run_bench.sh``
-runs all runs in Verilator (about 1.2 s); sign-off runs the same list from
-``design.json``.
+runs all runs in Verilator (about 2 s, after a build of about two minutes),
+and sign-off runs the same list from ``design.json``.
+
+Sign-off takes twelve runs at most, so the four period-boundary cases run
+as later parts of ``midperiod`` (``config_edges``, then ``run_edges``),
+``tables`` and ``regs``, each after a core reset. Each also runs alone under
+its own name (``bash tb/run_bench.sh +test=config_edges``).
 
 .. list-table::
    :header-rows: 1
@@ -68,7 +107,8 @@ runs all runs in Verilator (about 1.2 s); sign-off runs the same list from
      - sustained pairs every two cycles; prints ``cycles_per_sample_pair``
        (2.0) and ``merge_latency_cycles`` (40, limit 80)
    * - ``band_edges``, ``unlocked``, ``muted_sum``, ``midperiod``,
-       ``saturation``, ``weak_locked``, ``fast_loop``
+       ``saturation``, ``weak_locked``, ``fast_loop``, ``config_edges``,
+       ``table_edges``
      - the case's merged errors and lock flags, and every channel's ``STATUS``
        read while the channels run (the lock counter moves by at most one per
        ``dec`` pair)
@@ -90,15 +130,37 @@ runs all runs in Verilator (about 1.2 s); sign-off runs the same list from
        ``axi_phase`` held high (table and partial channel writes included), and
        in two short runs one table read and one write accepted at each of
        the two edges after a period's last pair at which an access waits
+   * - ``config_edges`` (in ``midperiod``), ``table_edges`` (in ``tables``)
+     - each edge write accepted exactly at its edge and checked for an OKAY
+       response at its response time. The last pairs of a period are held
+       back one cycle where the edge's parity needs it, so each rule is hit on
+       both sides: the last edge that acts on the next period (or on this
+       period's interpolation) and the first edge after it
+   * - ``run_edges`` (in ``midperiod``)
+     - each ``RUN`` clear accepted exactly at its edge while pairs arrive every
+       two cycles, 16 pairs beyond L. Up to L + 80 there must be no
+       ``err_valid`` for a dropped period, and a completed one must have the
+       latency of the period before. Then ``CTRL``, ``LOCK_STATUS``,
+       ``PERIOD_COUNT`` and every channel's ``STATUS`` (0 with ``RUN`` at 0)
+       are read. ``RUN`` is set again for the next clear, and after the last
+       one the whole case runs. Every run is checked against the case from
+       pair 1
+   * - ``status_edges`` (in ``regs``)
+     - ``LOCK_STATUS`` read at V - 2, V and V + 2, and ``PERIOD_COUNT`` at
+       the same edges of later periods, where V is the edge that raises
+       ``err_valid``; then, with ``axi_phase`` held high, ``LOCK_STATUS`` at
+       V - 1 and V and ``PERIOD_COUNT`` at V and V + 1. V is planned from the
+       previous period's latency and checked afterwards, one read a period
 
 Sign-off function checks
 ========================
 
-The figures are from the function runs with the response-time checks, each
-under ``build/signoff/``: coverage from ``h1_part_coverage``, gate-level
-simulation from ``h1_gatesim`` and ``h1_part_gatesim``, and mutants from
-``h1_mutants`` (top's draw) and ``h1_part_mutants`` (partition's draw). Coverage
-is unchanged from the whole run ``part_final``.
+The figures are from the function runs, each under ``build/signoff/``. The
+top's coverage and mutant draw come from ``bench2_top``, the first run with
+``run_edges`` in ``midperiod``. Gate-level simulation comes from
+``h1_gatesim`` and ``h1_part_gatesim``, and the partition's draw from
+``h1_part_mutants``. These three ran before ``run_edges`` was added, so the
+RUN clears have not been simulated on the netlists.
 
 .. list-table::
    :header-rows: 1
@@ -108,7 +170,7 @@ is unchanged from the whole run ``part_final``.
    * - bench
      - every run passes on the RTL
    * - coverage
-     - 99.5% of lines and 97.8% of branches (limits 90%)
+     - 99.3% of lines and 98.4% of branches at the top (limits 90%)
    * - mutants
      - top's draw 29 of 30 over all modules and 20 of 20 in control logic;
        partition's draw 30 of 30 and 19 of 20 (bars 26 and 14)
@@ -176,9 +238,14 @@ What is not covered
   therefore not checked by equivalence.
 - The value of ``SNAP`` and ``pos_freq`` before the first dump after a reset
   is not specified.
-- Some outcomes in ``interface.rst`` are not hit at their boundary edge.
-  Mid-period writes are checked only to act from the next period when answered
-  before the period's last pair, not at the last accepting edge in the table.
-  Table writes that meet the back end's reads write the word's own value, so
-  which period sees them is not checked. No read of ``LOCK_STATUS`` or
-  ``PERIOD_COUNT`` is accepted at the edge that raises ``err_valid``.
+- ``status_edges`` plans the edge that raises ``err_valid`` from the
+  latency that the previous period showed, so it relies on the latency being
+  the same in every period (40 cycles in every run so far). A change would
+  fail it as a missed plan, not as a wrong value.
+- A ``RUN`` clear accepted at L - 2 and one accepted at L - 1 show the same
+  at the ports: no merged error for the period, and the channels at zero once
+  ``RUN`` is set again. Whether the pair at L was counted is not visible, so
+  that boundary is checked only through the absence of the merged error.
+- The ``RUN`` clears are tried with pairs arriving every two cycles after L.
+  A clear at L + 7 or later with no pair after L, and table accesses near a
+  ``RUN`` clear, are not tried.
