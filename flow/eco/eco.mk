@@ -1,7 +1,9 @@
 # PATCHED SOURCES
 # The released RTL, bench, model and test cases are copied, and the patches of
 # eco/ are applied to the copy, those of the RTL first, then the model's and
-# the bench's. The released sources stay as they are.
+# the bench's. The released sources stay as they are. The testbench runs from
+# the project root, so the copy's testbench is pointed at the copy's cases,
+# which hold the patch's own case.
 ECO_BUILD ?= $(CURDIR)/build/eco
 ECO_SRC := $(ECO_BUILD)/src
 ECO_PATCHES ?= $(wildcard eco/*_rtl.patch) $(wildcard eco/*_model.patch) $(wildcard eco/*_tb.patch)
@@ -20,6 +22,9 @@ $(ECO_BUILD)/design.json: $(ECO_PATCHES) FORCE
 			|| { echo "eco: $$patch does not apply"; exit 1; }; \
 	done
 	find $(ECO_SRC).next -name '*.orig' -delete
+	test "$$(grep -c '"tests/cases/"' $(ECO_SRC).next/tb/atr_tb.sv)" = 1 \
+		|| { echo "eco: the testbench no longer names its case folder once"; exit 1; }
+	sed -i 's|"tests/cases/"|"$(patsubst $(CURDIR)/%,%,$(ECO_SRC))/tests/cases/"|' $(ECO_SRC).next/tb/atr_tb.sv
 	rm -rf $(ECO_SRC)
 	mv $(ECO_SRC).next $(ECO_SRC)
 	python3 $(CURDIR)/flow/eco/patched_design.py $(ECO_SRC)/design.json --root $(CURDIR) \
