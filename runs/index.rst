@@ -537,3 +537,13 @@ Closure runs
      - not recorded
      - as release 1.0
      - ``skew.rst``, Results
+   * - E1
+     - ``atr_top``, ECO of release 1.1
+     - GDS, sign-off logic, layout and timing groups, own checks
+     - +0.339 ns
+     - 0
+     - +0.161 ns
+     - not recorded
+     - 0
+     - 379,020 um2 of cells, 216 added and 73 removed
+     - ``eco.rst``

@@ -68,15 +68,19 @@ per mode.
 
 The test command is `make check`, which CI runs through `.ci/run`: the
 testbench with coverage and mutants, the flow at full size through detailed
-routing at both levels, sign-off's early checks on each placed layout and its
-layout and timing checks on each routed one, equivalence of the routed
-netlists, and the floorplan and scan targets.
+routing at both levels, the ECO of release 1.1 on the routed top,
+sign-off's early checks on each placed layout and its layout and timing
+checks on each routed one, equivalence of the routed netlists, and the
+floorplan and scan targets.
 
 | command | result |
 |---|---|
 | `bash tb/run_bench.sh` | every testbench run in the simulator |
 | `make synth` | netlists of both levels in `build/synth/` |
 | `make finish-part abstract-part finish-top` | both levels to GDS, partition views in `build/flow/` |
+| `make eco` | the patches of `eco/` applied to a copy of the sources, the patched top synthesized, and the ECO on the routed top, with its DEF, netlist, GDS and SPEF in `build/flow/atr_top_eco/final/` (`runs/eco.rst`) |
+| `make equiv-top-eco` | the ECO'd netlist against the patched RTL in the equivalence checker |
+| `make -f checks/checks.mk checks-eco` | the project's own checks on the ECO'd top |
 | `make views` | hand-off views (GDS, LEF, Liberty, netlist, SPEF, SDC, rule report, manifest) and `model_accuracy.txt` in `build/views/` |
 | `make signoff` | everything rebuilt, the whole sign-off at each level, the project's own checks |
 | `make -f checks/checks.mk checks` | the project's own checks on the routed layouts |
