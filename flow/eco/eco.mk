@@ -140,7 +140,8 @@ equiv-top-eco: $(ECO_EQUIV_NETLIST) $(ECO_SYNTH)/atr_top.v
 
 # CONTINUOUS INTEGRATION
 # The patches must apply, and the ECO's route must be clean and keep the
-# manufacturability rules. Each of the ECO's own checks must refuse its bad
+# manufacturability rules, the keep-out, the reserved tracks and the chain
+# limit. Each of the ECO's own checks must refuse its bad
 # input: a patch that no longer applies, and a route with one net left open.
 ECO_CASES := $(CURDIR)/tests/cases/check_eco
 
@@ -148,6 +149,8 @@ ECO_CASES := $(CURDIR)/tests/cases/check_eco
 check-eco:
 	$(MAKE) --no-print-directory eco
 	$(MAKE) --no-print-directory -f checks/checks.mk check-rules TOP_LAYOUT_DEF=$(ECO_WORK)/final/atr_top.def
+	python3 $(ATR_FLOW)/check_floorplan.py --level atr_top --def $(ECO_WORK)/final/atr_top.def \
+		--config $(ATR_FLOW)/atr_top/config.mk --part-lef $(PART_ABSTRACT)/atr_part.lef
 	$(MAKE) --no-print-directory check-eco-negative
 
 check-eco-negative: ECO_VARIANT := eco_negative
