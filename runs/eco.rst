@@ -161,7 +161,9 @@ antenna`` passes with 0 router violations, ``--only timing`` passes, and
 of merge latency, 2 cycles a sample pair). ``make -f checks/checks.mk
 checks-eco`` passes: reset X check on the patched RTL, latency, utilization,
 skew, flat timing in both modes, the rule check and scan shift through all
-15 chains.
+15 chains. The floorplan check (``flow/check_floorplan.py``) finds the keep-out
+empty, all 908 reserved tracks blocked and the top's chains at 818, 834 and
+820 flops.
 
 Cause and fix
 =============
