@@ -557,3 +557,33 @@ Closure runs
      - 0
      - 3333.12 x 1527.12 um (5.09 mm2)
      - ``signoff.rst``, Release 1.0.1
+   * - ECO on the top of release 1.0, leaf nets far away
+     - ``atr_top``, ECO of release 1.1
+     - GDS, sign-off timing
+     - not recorded
+     - not recorded
+     - -0.163 ns
+     - not run
+     - 0
+     - as release 1.0
+     - ``eco.rst``, Cause and fix
+   * - ECO on the top of release 1.0.1, SRAM clock net taken
+     - ``atr_top``, ECO of release 1.1
+     - GDS, sign-off timing
+     - -0.640 ns
+     - not recorded
+     - -1.709 ns
+     - not run
+     - 0
+     - as release 1.0.1
+     - ``eco.rst``, On release 1.0.1's top
+   * - ECO on the top of release 1.0.1 (``try_eco3``)
+     - ``atr_top``, ECO of release 1.1
+     - GDS, sign-off logic, layout and timing groups, own checks
+     - +0.339 ns
+     - 0
+     - +0.161 ns
+     - not run
+     - 0
+     - 379,020 um2 of cells, 216 added and 73 removed
+     - ``eco.rst``

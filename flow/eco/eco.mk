@@ -1,7 +1,9 @@
 # PATCHED SOURCES
 # The released RTL, bench, model and test cases are copied, and the patches of
 # eco/ are applied to the copy, those of the RTL first, then the model's and
-# the bench's. The released sources stay as they are.
+# the bench's. The released sources stay as they are. The testbench runs from
+# the project root, so the copy's testbench is pointed at the copy's cases,
+# which hold the patch's own case.
 ECO_BUILD ?= $(CURDIR)/build/eco
 ECO_SRC := $(ECO_BUILD)/src
 ECO_PATCHES ?= $(wildcard eco/*_rtl.patch) $(wildcard eco/*_model.patch) $(wildcard eco/*_tb.patch)
@@ -20,6 +22,9 @@ $(ECO_BUILD)/design.json: $(ECO_PATCHES) FORCE
 			|| { echo "eco: $$patch does not apply"; exit 1; }; \
 	done
 	find $(ECO_SRC).next -name '*.orig' -delete
+	test "$$(grep -c '"tests/cases/"' $(ECO_SRC).next/tb/atr_tb.sv)" = 1 \
+		|| { echo "eco: the testbench no longer names its case folder once"; exit 1; }
+	sed -i 's|"tests/cases/"|"$(patsubst $(CURDIR)/%,%,$(ECO_SRC))/tests/cases/"|' $(ECO_SRC).next/tb/atr_tb.sv
 	rm -rf $(ECO_SRC)
 	mv $(ECO_SRC).next $(ECO_SRC)
 	python3 $(CURDIR)/flow/eco/patched_design.py $(ECO_SRC)/design.json --root $(CURDIR) \
@@ -135,7 +140,8 @@ equiv-top-eco: $(ECO_EQUIV_NETLIST) $(ECO_SYNTH)/atr_top.v
 
 # CONTINUOUS INTEGRATION
 # The patches must apply, and the ECO's route must be clean and keep the
-# manufacturability rules. Each of the ECO's own checks must refuse its bad
+# manufacturability rules, the keep-out, the reserved tracks and the chain
+# limit. Each of the ECO's own checks must refuse its bad
 # input: a patch that no longer applies, and a route with one net left open.
 ECO_CASES := $(CURDIR)/tests/cases/check_eco
 
@@ -143,6 +149,8 @@ ECO_CASES := $(CURDIR)/tests/cases/check_eco
 check-eco:
 	$(MAKE) --no-print-directory eco
 	$(MAKE) --no-print-directory -f checks/checks.mk check-rules TOP_LAYOUT_DEF=$(ECO_WORK)/final/atr_top.def
+	python3 $(ATR_FLOW)/check_floorplan.py --level atr_top --def $(ECO_WORK)/final/atr_top.def \
+		--config $(ATR_FLOW)/atr_top/config.mk --part-lef $(PART_ABSTRACT)/atr_part.lef
 	$(MAKE) --no-print-directory check-eco-negative
 
 check-eco-negative: ECO_VARIANT := eco_negative
