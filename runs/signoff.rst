@@ -7,6 +7,85 @@ builds from the checkout, the partition first, since the top's ``levels``
 check needs the partition's verdict on the same GDS and RTL. The figures
 below are recorded in ``runs/signoff.csv`` (``signoff run ... --record``).
 
+Release 1.1: the ECO'd top
+==========================
+
+``make signoff`` was started from a clean clone of ``cab2667`` with an empty
+``build/``. It rebuilt the partition, the base top and the ECO'd top, and
+the partition's and the base top's whole runs ended as at release 1.0.1::
+
+    SIGNOFF PASS atr_part: 29 passed; not applicable: frozen, macros, rebuilt, levels, faults
+    SIGNOFF PASS atr_top: 31 passed; not applicable: frozen, rebuilt, faults
+
+The ECO's sources then had to point the copied testbench at the copied cases
+(``3d728ad``), so we stopped the run before the ECO'd top's sign-off, brought
+the clone to ``945f134`` and ran the rest of the target's steps there by hand,
+on the same ``build/``: ``make eco`` (which remade the patched sources and
+left the layout as it was), ``signoff run signoff/atr_top_eco.toml``,
+``make checks`` and ``make -f checks/checks.mk checks-eco``. The ECO'd top's
+whole run ended::
+
+    PASS  lvs          11 of 11 items passed, 1541 s
+    PASS  drc          3 of 3 items passed, 2076 s
+    PASS  levels       1 of 1 items passed, 0 s
+    PASS  goals        8 of 8 items passed, 0 s
+    ERROR record       0 of 1 items passed, 0 s
+            error run: runs/signoff.csv has no row for atr_top-eco: run once with --record, and commit it
+    SIGNOFF FAIL atr_top-eco (not signed off): 31 passed; failed: record; not applicable: rebuilt, faults
+
+Every check of the ECO'd top passed but ``record``, which had no row to
+compare with. The row was then written by a run with ``--record`` on the
+same layout (output ``eco_record``) and committed. A whole run of the ECO'd
+top that reads it has not been made yet, so the ECO'd top has no SIGNOFF
+PASS of its own. Both ``CHECKS PASS`` lines were printed, for the base top and
+for the ECO'd top.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - ECO'd top
+     - base top (1.0.1)
+   * - setup slack, slow corner, ``func``
+     - +0.339 ns
+     - +0.536 ns
+   * - hold slack, worst corner
+     - +0.161 ns
+     - +0.161 ns
+   * - shift mode, setup slow and hold fast
+     - +19.567, +0.236 ns
+     - +19.592, +0.236 ns
+   * - clock latency, skew, port skew (own registers)
+     - 2.953, 0.450, 0.232 ns
+     - 2.952, 0.451, 0.233 ns
+   * - placed cells
+     - 24,398
+     - 24,255
+   * - power on the workload
+     - 99.4 mW
+     - 99.3 mW
+   * - static IR drop
+     - 0.137%
+     - 0.137%
+   * - coverage, lines and branches
+     - 99.3%, 98.4%
+     - 99.3%, 98.4%
+   * - mutants, all and control logic
+     - 29 of 30, 20 of 20
+     - 29 of 30, 20 of 20
+   * - frozen: cells added, removed, moved, resized; nets rerouted
+     - 216, 73, 0, 0; 492
+     -
+   * - DRC (main rules), LVS, router violations
+     - 0, clean, 0
+     - 0, clean, 0
+
+The project's checks on the ECO'd top gave: flat timing met in both modes
+(setup +0.031 ns, hold +0.304 ns slow and +0.080 ns fast), insertion at most
+3.438 ns, the block's spread 0.683 ns with the SRAMs, 0 violations of each
+rule, every channel 4 stages from the sample port, and the top's chains at
+818, 834 and 820 flops, all flushed.
+
 Release 1.0.1: ``make signoff`` at 3380e5a
 ==========================================
 
