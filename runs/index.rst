@@ -587,3 +587,33 @@ Closure runs
      - 0
      - 379,020 um2 of cells, 216 added and 73 removed
      - ``eco.rst``
+   * - ``top_drc_extra2``
+     - ``atr_top``
+     - sign-off DRC with the extra rules, stopped after five hours
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - as release 1.0
+     - ``signoff.rst``, Top DRC with the extra rules again
+   * - ``atr_part``, ``atr_top`` (release 1.1 run at cab2667)
+     - both
+     - whole sign-off, SIGNOFF PASS
+     - +0.300, +0.536 ns
+     - 0, 0
+     - +0.103, +0.161 ns
+     - not recorded
+     - 0, 0
+     - as release 1.0.1
+     - ``signoff.rst``, Release 1.1
+   * - ``atr_top-eco`` (release 1.1 run at 945f134)
+     - ``atr_top``, ECO'd
+     - whole sign-off, SIGNOFF FAIL on ``record`` alone
+     - +0.339 ns
+     - 0
+     - +0.161 ns
+     - not recorded
+     - 0
+     - 5.09 mm2, 24,398 cells placed
+     - ``signoff.rst``, Release 1.1
