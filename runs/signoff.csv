@@ -28,3 +28,18 @@ atr_top,setup_slack_ns,0.475032
 atr_top,synth_cells,17116
 atr_top,timed_endpoints,12028
 atr_top,wire_length_um,2.25396e+06
+atr_top-eco,bench_cycles_per_sample_pair,2
+atr_top-eco,bench_merge_latency_cycles,40
+atr_top-eco,cell_area_um2,379015
+atr_top-eco,core_area_um2,5.01645e+06
+atr_top-eco,die_area_um2,5.09007e+06
+atr_top-eco,excepted_endpoints,16
+atr_top-eco,exceptions,8
+atr_top-eco,hold_slack_ns,0.160653
+atr_top-eco,max_delays_ns,6.451
+atr_top-eco,period_ns,6.451
+atr_top-eco,power_mw,99.4454
+atr_top-eco,setup_slack_ns,0.339202
+atr_top-eco,synth_cells,17159
+atr_top-eco,timed_endpoints,12124
+atr_top-eco,wire_length_um,2.27999e+06
