@@ -14,54 +14,65 @@ carriers.
 
 ## Status
 
-**Release 1.0.1 is commit `3380e5a`.** `make signoff` from a clean checkout
-of it, with `build/` empty, gave **SIGNOFF PASS** at both levels and
-`CHECKS PASS` for every one of the project's own checks (`runs/signoff.rst`,
-Release 1.0.1). `signoff/pending` is empty.
+**Release 1.1 is commit `b884415`.** It adds the `MERGE_MASK` register
+(`doc/interface.rst`) to the top as an ECO on the routed database of release
+1.0.1: the released RTL and flow are unchanged, the RTL, model and testbench
+changes are patches in `eco/`, and `make eco` builds the ECO'd top
+(`runs/eco.rst`). In the release run the partition and the base top passed the
+whole sign-off (**SIGNOFF PASS**), and the ECO'd top passed 31 of its 32
+checks: its `record` check failed because `runs/signoff.csv` had no row for
+it yet, which has since been recorded. **Release 1.1 is therefore not signed
+off**: one whole sign-off run of the ECO'd top is still to be made. The
+project's own checks passed on both tops (`CHECKS PASS`). The equivalence
+checker left 47 points of the interpolator undecided on both top netlists
+(`signoff/pending`), where sign-off's `equiv` and `rtl` checks pass.
 
 | release | commit | changes | figures |
 |---|---|---|---|
 | 1.0 | `b52ba0d` | first signed-off release | SIGNOFF PASS at both levels. Counted with the table SRAMs' clock pins, the block's clock spread was 0.899 ns, over the specification's 0.8 ns: the SRAMs were clocked 0.35 ns ahead of their registers, and `checks/skew.tcl` did not hold them to the limit. The top's sign-off timed shift mode on the partition's functional model, and the hand-off SDC named an internal reference pin. |
-| 1.0.1 | `3380e5a` | two buffers ahead of each SRAM clock pin; the skew check counts the SRAMs; input hold repaired 0.2 ns early in the layout, for flat timing; a partition timing view that holds in both modes for the top's sign-off; hand-off SDC with ports and clocks only; testbench cases at the period-boundary edges | SIGNOFF PASS at both levels, CHECKS PASS; block spread 0.683 ns with the SRAMs; top setup +0.536 ns, hold +0.161 ns. Partition layout unchanged. |
+| 1.0.1 | `3380e5a` | two buffers ahead of each SRAM clock pin; the skew check counts the SRAMs; input hold repaired 0.2 ns early in the layout, for flat timing; a partition timing view that holds in both modes for the top's sign-off; hand-off SDC with ports and clocks only; testbench cases at the period-boundary edges | `make signoff` at `3380e5a`: SIGNOFF PASS at both levels, CHECKS PASS; block spread 0.683 ns with the SRAMs; top setup +0.536 ns, hold +0.161 ns. Partition layout unchanged. |
+| 1.1 | `b884415` | merge mask ECO on the routed top (16 flops, 216 cells added, 73 removed, none moved, 492 nets rerouted); `make views` hands off the ECO'd top; the specified outcome of a `RUN` clear at a period's end, with bench cases | partition and base top SIGNOFF PASS; ECO'd top 31 of 32 checks (record had no row); CHECKS PASS on both tops; ECO'd top setup +0.339 ns, hold +0.161 ns, block spread 0.683 ns, scan chains up to 834 flops |
 
 Sizing: the block tracks 8 carriers with 8 table SRAMs, at
 `CHANNELS_PER_PART` = 2. The plan's value of 4 gave 40,553 cells a partition
 and a 7.82 mm2 die, over the 7 mm2 outline, and 2 is the value nearest the
-25,000-cell estimate among those that fit (`runs/sizing.rst`). The sign-off
-command placed 23,963 cells in a partition and 24,255 at the top, 120,107 in
-all against the specification's estimate of about 128,000.
+25,000-cell estimate among those that fit (`runs/sizing.rst`).
 
-RTL freeze is at commit `b599d1d`. The outline is 3333.12 x 1527.12 um
-(5.09 mm2), each partition 787.92 x 707.28 um.
+RTL freeze is at commit `b599d1d`; the ECO's RTL change is
+`eco/merge_mask_rtl.patch`. The outline is 3333.12 x 1527.12 um (5.09 mm2),
+each partition 787.92 x 707.28 um.
 
 ## Targets and results
 
-Figures come from `make signoff` at `3380e5a` (sign-off runs `atr_part`,
-`atr_top` and the project's checks on the same layouts), unless the row names
-another run.
+Figures come from the release 1.1 run (`runs/signoff.rst`, Release 1.1):
+sign-off runs `atr_part`, `atr_top` and `atr_top-eco` and the project's checks
+on the same layouts. Where two figures are given for the top, the first is the
+ECO'd top of release 1.1 and the second the base top of release 1.0.1, whose
+layout the run rebuilt identically.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| core clock, setup at 1.08 V, 125 C, 5% OCV | 6.451 ns, slack >= 0 | partition +0.300 ns, top +0.536 ns | sign-off `slack` |
-| hold, slow and fast corners | slack >= 0 | partition +0.103 ns, top +0.161 ns | sign-off `slack` |
-| shift mode at the top, on the partition view of both modes | slack >= 0 | setup +19.592 ns, hold +0.236 ns | sign-off `slack` |
+| core clock, setup at 1.08 V, 125 C, 5% OCV | 6.451 ns, slack >= 0 | partition +0.300 ns, top +0.339 ns and +0.536 ns | sign-off `slack` |
+| hold, slow and fast corners | slack >= 0 | partition +0.103 ns, top +0.161 ns and +0.161 ns | sign-off `slack` |
+| shift mode at the top, on the partition view of both modes | slack >= 0 | setup +19.567 and +19.592 ns, hold +0.236 ns | sign-off `slack` |
 | flat timing, functional mode | slack >= 0 | setup +0.031 ns, hold +0.080 ns | `checks/flat.tcl` |
 | flat timing, shift mode | slack >= 0 | hold +0.080 ns | `checks/flat.tcl` |
 | throughput | 2 cycles per sample pair | 2.0 | bench `workload` |
 | end of period to merged error | <= 80 cycles | 40 | bench `workload` |
+| ECO: cells added, removed, start cells moved, nets rerouted | goals 250, 80, 0, 700 | 216, 73, 0, 492 | sign-off `frozen`, `goals` |
 | sample port to every mixer | equal, <= 5 cycles | 4 for all 8 channels | `checks/latency.py` |
-| insertion delay | <= 5.1 ns | 3.437 ns | `checks/skew.tcl` |
-| skew in a partition, across the block | <= 0.6 ns, <= 0.8 ns | 0.106 ns, 0.683 ns over every clock pin, the SRAMs' included | `checks/skew.tcl` |
+| insertion delay | <= 5.1 ns | 3.438 and 3.437 ns | `checks/skew.tcl` |
+| skew in a partition, across the block | <= 0.6 ns, <= 0.8 ns | 0.106 ns, 0.683 ns over every clock pin, the SRAMs' included (both tops) | `checks/skew.tcl` |
 | outline | <= 7 mm2, about 2.2:1; goals 570,000 and 5,200,000 um2 | 5.09 mm2, 2.18:1; partition 557,280 um2 | sign-off `placement`, `goals` |
 | partition utilization | 68% +/- 2 | 69.7% | sign-off `placement` |
 | channels between partitions | <= 50 um | 40.1 to 40.6 um | `checks/util.sh` |
 | static IR drop | partition 1.0%, top 2.0% | 0.087%, 0.137% | sign-off `ir` |
-| scan chains | <= 1,000 flops | 893 (partition), 819 (top) | `checks/scanshift.py` |
-| manufacturability rules | 0 violations | 0 of each rule at both levels | `checks/rules.py` |
+| scan chains | <= 1,000 flops | 893 (partition), 834 and 819 (top) | `checks/scanshift.py` |
+| manufacturability rules | 0 violations | 0 of each rule at both levels and on the ECO'd top | `checks/rules.py` |
 | DRC, LVS, antennas | clean | clean; top with the main rules (the extra rules are in `runs/signoff.rst`) | sign-off `drc`, `lvs`, `antenna` |
 | coverage | 90% lines and branches | top 99.3%, 98.4%; partition 99.5%, 97.8% | sign-off `coverage` |
 | mutants | 26 of 30, 14 of 20 | top 29 and 20, partition 30 and 19 | sign-off `mutants` |
-| power on the workload | | 99.3 mW (21.9 mW a partition) | sign-off `power` |
+| power on the workload | | 99.4 and 99.3 mW (21.9 mW a partition) | sign-off `power` |
 | timing model against flat timing | | views optimistic by at most 0.142 ns between the top's registers, in both modes | `make views` at `95d188f` |
 
 Open limits are listed in `doc/integration.rst` (Open items).
@@ -89,9 +100,11 @@ floorplan and scan targets.
 | `python3 model/gen_cases.py` | the test cases, regenerated and replayed through the model |
 
 `build/` may be a link to a cache folder; every result rebuilds from the
-committed files. Wall times from a clean checkout with `build/` empty, on
-this machine (15 cores): `make signoff` 32 min, `make views` 6.0 min and
-`make check` 12.4 min, the last two while other runs shared the machine.
+committed files. Wall times on this machine (15 cores), while other runs
+shared it: `make signoff` at `3380e5a` 60 min from a clean checkout,
+`make eco` about 3 min on a built top, `make views` 4.5 min on built
+layouts. The layout pictures in `runs/` are those of release 1.0; the SRAM
+clock buffers of 1.0.1 and the ECO's 216 cells do not show at their scale.
 
 ## Tools
 
