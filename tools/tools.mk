@@ -87,6 +87,30 @@ define equiv_scan_run
 	$(call equiv_check,$(2)/eqcheck-scan)
 endef
 
+# A netlist of the layout is proved against the synthesized netlist that the
+# layout read, whose own proof against the RTL (equiv_run) comes first: the two
+# proofs join into one from the RTL to the layout. The golden is a netlist of
+# cells, so the job needs no stages. Both copies lose scan_out, and scan_en is
+# held at 0. A copy of the layout's netlist with one cell changed must be
+# found unequal (exit 1), so that the job is seen to fail on a bad input.
+# equiv_gate_run TOP,JOB_DIR,GOLDEN,NETLIST,LIBS,BOXES
+define equiv_gate_run
+	rm -rf $(2) $(2)-bad
+	mkdir -p $(2)/in $(2)-bad/in
+	python3 $(TOOLS_DIR)/eqcheck/drop_outputs.py --top $(1) --port scan_out $(3) $(2)/in/golden.v
+	python3 $(TOOLS_DIR)/eqcheck/drop_outputs.py --top $(1) --port scan_out $(4) $(2)/in/netlist.v
+	cp $(6) $(2)/in/ref.v.boxes
+	sed -e 's|@TOP@|$(1)|g' -e 's|@LIBS@|$(foreach lib,$(5),"$(lib)",)|' -e 's|,\]|]|' \
+	    -e 's|@THREADS@|$(SYNTH_THREADS)|' -e 's|@WALL@|$(EQUIV_WALL_S)|' \
+	    $(TOOLS_DIR)/eqcheck/gate_job.yaml.in > $(2)/job.yaml
+	$(call equiv_check,$(2))
+	cp $(2)/job.yaml $(2)-bad/job.yaml
+	cp $(2)/in/golden.v $(2)/in/ref.v.boxes $(2)-bad/in/
+	python3 $(TOOLS_DIR)/eqcheck/flip_cell.py $(2)/in/netlist.v $(2)-bad/in/netlist.v
+	cd $$(realpath $(2)-bad) && { status=0; env TMPDIR=/tmp $(EQUIV) --config job.yaml > run.log 2>&1 \
+	    || status=$$?; grep -a 'Verdict' run.log; test $$status -eq 1; }
+endef
+
 # ROUTER
 # The router takes OpenROAD's command line and Tcl, so the stock flow runs on it.
 export OPENROAD_EXE := /usr/local/bin/laypnr
