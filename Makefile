@@ -114,8 +114,14 @@ LAYOUT_TOP_NETLIST ?= $(CURDIR)/build/flow/atr_top/results/ihp-sg13g2/atr_top/ba
 equiv-part-layout: $(LAYOUT_PART_NETLIST) $(PART_DIR)/atr_part.v
 	$(call equiv_scan_run,atr_part,$(PART_DIR),$<,$(STD_LIB_SLOW),$(PART_SOURCES),)
 
+# At the top, the layout's timing repair rebuilds some multiplier logic, and a
+# single proof from the RTL to the routed netlist ended undecided. The proof
+# is made in two links that join: the synthesized netlist against the RTL,
+# then the routed netlist against that synthesized netlist, which the layout
+# read.
 equiv-top-layout: $(LAYOUT_TOP_NETLIST) $(TOP_DIR)/atr_top.v
-	$(call equiv_scan_run,atr_top,$(TOP_DIR),$<,$(TOP_LIBS),$(TOP_SOURCES),atr_part)
+	$(call equiv_run,atr_top,$(TOP_DIR),$(TOP_DIR)/atr_top.v,$(TOP_LIBS))
+	$(call equiv_gate_run,atr_top,$(TOP_DIR)/eqcheck-layout,$(TOP_DIR)/atr_top.v,$<,$(TOP_LIBS),$(TOP_DIR)/ref.v.boxes)
 
 -include flow/flow.mk
 -include checks/checks.mk
@@ -126,7 +132,8 @@ equiv-top-layout: $(LAYOUT_TOP_NETLIST) $(TOP_DIR)/atr_top.v
 # detailed routing at both levels, the ECO of release 1.1 on the routed top
 # (flow/eco/eco.mk), sign-off's early checks on each placed
 # layout and its layout and timing checks on each routed one, equivalence of
-# the routed netlists, and the floorplan and scan targets. Items listed in
+# the routed netlists, the ECO'd one included, and the floorplan and scan
+# targets. Items listed in
 # signoff/pending leave a level open without failing it.
 SIGNOFF := signoff
 SIGNOFF_OUT := build/signoff
@@ -137,6 +144,7 @@ LAYOUT_GROUPS := placement,macros,grid,routing,antenna,slack,clocks,electrical,s
 check: check-function check-flow check-eco check-early check-layout check-routed
 	$(MAKE) equiv-part-layout LAYOUT_PART_NETLIST=$(CURDIR)/build/flow/atr_part/final/atr_part.v
 	$(MAKE) equiv-top-layout LAYOUT_TOP_NETLIST=$(CURDIR)/build/flow/atr_top/final/atr_top.v
+	$(MAKE) equiv-top-eco
 
 check-function:
 	$(SIGNOFF) run signoff/atr_top.toml --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/ci_top_function

@@ -129,14 +129,15 @@ $(ECO_WORK)/final/atr_top.def: $(ECO_RESULTS)/6_final.odb $(SCRIPTS)/write_final
 eco: $(ECO_WORK)/final/atr_top.def
 
 # EQUIVALENCE
-# The netlist of the ECO'd layout is proved against the patched RTL, with scan
-# held off as for the released layout. Most of its logic keeps the structure
-# of the released synthesis, whose stages therefore join the hints.
+# The netlist of the ECO'd layout is proved against the patched RTL in the two
+# links of the released top's proof: the patched synthesis against the patched
+# RTL, then the ECO'd netlist against the patched synthesis, with scan held off.
 ECO_EQUIV_NETLIST ?= $(ECO_WORK)/final/atr_top.v
 
 .PHONY: equiv-top-eco
 equiv-top-eco: $(ECO_EQUIV_NETLIST) $(ECO_SYNTH)/atr_top.v
-	$(call equiv_scan_run,atr_top,$(ECO_SYNTH),$<,$(TOP_LIBS),$(ECO_TOP_SOURCES),atr_part,$(ECO_SRC)/rtl,$(TOP_DIR)/stages)
+	$(call equiv_run,atr_top,$(ECO_SYNTH),$(ECO_SYNTH)/atr_top.v,$(TOP_LIBS))
+	$(call equiv_gate_run,atr_top,$(ECO_SYNTH)/eqcheck-layout,$(ECO_SYNTH)/atr_top.v,$<,$(TOP_LIBS),$(ECO_SYNTH)/ref.v.boxes)
 
 # CONTINUOUS INTEGRATION
 # The patches must apply, and the ECO's route must be clean and keep the
