@@ -128,6 +128,15 @@ $(ECO_WORK)/final/atr_top.def: $(ECO_RESULTS)/6_final.odb $(SCRIPTS)/write_final
 
 eco: $(ECO_WORK)/final/atr_top.def
 
+# PICTURES
+# The ECO'd top routed, and the cells that the ECO added (those of its DEF that
+# the released top's DEF lacks) with their nets alone, over the macros.
+.PHONY: pictures-eco
+pictures-eco: $(ECO_WORK)/final/atr_top.def
+	python3 $(SCRIPTS)/new_cells.py $(ATR_BUILD)/atr_top/final/atr_top.def $< > $(ECO_WORK)/new_cells.txt
+	$(call picture,atr_top,$<,$(ATR_ROOT)/runs/atr_top_eco_routed.png)
+	ONLY_CELLS=$(ECO_WORK)/new_cells.txt $(call picture,atr_top,$<,$(ATR_ROOT)/runs/atr_top_eco_cells.png)
+
 # EQUIVALENCE
 # The netlist of the ECO'd layout is proved against the patched RTL in the two
 # links of the released top's proof: the patched synthesis against the patched

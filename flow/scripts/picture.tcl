@@ -31,4 +31,47 @@ foreach obstruction [$block getObstructions] {
     odb::dbObstruction_destroy $obstruction
   }
 }
-save_image -resolution $::env(UM_PER_PIXEL) $::env(IMAGE)
+# An ECO's picture may keep only the cells named in a file (ONLY_CELLS, one
+# name a line) with the wires of their nets, over the macros and partitions,
+# and show an area of the die (AREA, x0 y0 x1 y1 in um).
+if { [info exists ::env(ONLY_CELLS)] && $::env(ONLY_CELLS) != "" } {
+  set names {}
+  set list [open $::env(ONLY_CELLS)]
+  foreach name [split [string trim [read $list]] "\n"] {
+    dict set names $name 1
+  }
+  close $list
+  set kept_nets {}
+  set kept 0
+  foreach inst [$block getInsts] {
+    if { [[$inst getMaster] isBlock] } {
+      continue
+    }
+    if { [dict exists $names [$inst getName]] } {
+      incr kept
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if { $net != "NULL" } {
+          dict set kept_nets [$net getName] 1
+        }
+      }
+    } else {
+      odb::dbInst_destroy $inst
+    }
+  }
+  if { $kept != [dict size $names] } {
+    puts "picture: [dict size $names] cells named, $kept found in the layout"
+    exit 1
+  }
+  foreach net [$block getNets] {
+    set wire [$net getWire]
+    if { $wire != "NULL" && ![dict exists $kept_nets [$net getName]] } {
+      odb::dbWire_destroy $wire
+    }
+  }
+}
+if { [info exists ::env(AREA)] && $::env(AREA) != "" } {
+  save_image -area $::env(AREA) -resolution $::env(UM_PER_PIXEL) $::env(IMAGE)
+} else {
+  save_image -resolution $::env(UM_PER_PIXEL) $::env(IMAGE)
+}
