@@ -162,9 +162,9 @@ file. It fails on a query of anything but ports and clocks, on
 without port delays, and it is seen to fail on an excerpt of the former
 output (``tests/cases/check_handoff_sdc``).
 
-We timed each level's slow model under its hand-off constraints and compared
-the worst slack at every port with that of the routed layout under the
-committed constraints. The model less the layout gives:
+Each level's slow model was timed under its hand-off constraints, and the
+worst slack at every port was compared with that of the routed layout under
+the committed constraints. The model less the layout gives:
 
 .. list-table::
    :header-rows: 1
@@ -205,8 +205,8 @@ difference means that the model is optimistic.
 On the paths between the top's own registers through the partition pins the
 models are optimistic in every mode, by 0.041 to 0.142 ns in setup and 0.045
 to 0.081 ns in hold at the slow corner (the most at ``u_part1/res_chan[2]``),
-and by 0.018 to 0.070 ns at the fast corner. We give 0.15 ns as the model's
-accuracy. In each mode the merged model gives the same figures as that mode's
+and by 0.018 to 0.070 ns at the fast corner. The model's accuracy is given
+as 0.15 ns. In each mode the merged model gives the same figures as that mode's
 own model, to within 1 ps.
 
 .. list-table:: ``shift``, merged model against flat, all endpoints

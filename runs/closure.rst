@@ -3,7 +3,7 @@ Closure of the rules and timing
 ================================
 
 After the whole sign-off runs ``part_final2`` and ``top_final2`` both levels
-passed the sign-off command, but two of our own checks failed on the same
+passed the sign-off command, but two of the project's own checks failed on the same
 layouts (routing record, run R6): the manufacturability rule check
 (``checks/rules.py``) and flat timing in shift mode (``checks/flat.tcl``).
 This record follows both to their causes and fixes. The trial runs C1 to C5
@@ -13,7 +13,7 @@ netlists and floorplans.
 Rule violations on R6
 =====================
 
-We listed every shape that the check reported before changing anything.
+Every shape that the check reported was listed before anything changed.
 
 .. list-table::
    :header-rows: 1

@@ -210,12 +210,18 @@ removed, none moved or resized and 492 nets rerouted, setup +0.339 ns and hold
 Not run, and weak points
 ========================
 
-- The equivalence checker's proof (``make equiv-top-eco``) ended undecided
-  after 30 minutes, on 47 bits of ``u_backend.u_interp.a_q`` and ``b_q``. The
-  released top's own proof (``make equiv-top-layout``) ended undecided on the
-  same registers after its 60-minute budget on this machine, so this is not
-  caused by the ECO. Sign-off's ``equiv`` and ``rtl`` pass, and ``rtl`` rests
-  on random cycles for 209 interpolator points.
+- The equivalence checker's one proof from the patched RTL to the ECO'd
+  netlist ended undecided after 30 minutes, on 47 bits of
+  ``u_backend.u_interp.a_q`` and ``b_q``, and the released top's own proof
+  (``make equiv-top-layout``) ended undecided on the same registers after its
+  60-minute budget, so this was not caused by the ECO: the layout's timing
+  repair rebuilds some of the interpolator's multiplier logic. Both proofs
+  are now made in two links (``tools/README.rst``, Equivalence): the patched
+  synthesis against the patched RTL (about 20 s), then the ECO'd netlist
+  against the patched synthesis (about 4 s), each followed by a run on a copy
+  with one cell changed, which must end not equivalent. ``make equiv-top-eco``
+  passed in 27 s on the ECO'd top of a clean build of ``945f134``, and
+  ``make check`` now runs it.
 - The whole sign-off run (DRC, LVS, power, IR drop, gate-level simulation,
   coverage and mutants) was not run on the ECO'd top.
 - The router still moves neighbours of the new cells (42 nets here), so

@@ -26,8 +26,8 @@ From the repository root::
 
 Each stage reruns only when the content of its inputs changes (see
 ``runs/routing.rst``). ``make place-repair-part`` and ``make place-repair-top``
-run a timing repair on the placed database outside the flow's stages. We use
-it only to tell paths that sizing closes from those that need a change of
+run a timing repair on the placed database outside the flow's stages. It
+serves only to tell paths that sizing closes from those that need a change of
 logic or floorplan.
 
 Floorplan figures

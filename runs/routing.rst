@@ -76,7 +76,7 @@ Settings
   in all (17 after global routing and 238 in the cure after detailed
   routing), against 1,125 on R5 (the 1,102 beside the partition pins and 23
   from the cure), and the sign-off command's antenna, routing and slack
-  groups passed. We keep the cure from the abstract's data, because it closes
+  groups passed. The cure from the abstract's data stays, because it closes
   with 870 fewer cells and puts a diode only where a net needs one.
 - Fill: ``sg13g2_fill_1`` and ``sg13g2_fill_2`` only.
 
@@ -361,7 +361,7 @@ they add up to the workload's power.
 
 The default activity is the same on every net, so the largest clock
 buffers show the highest local drop. It reads five times sign-off's figure
-and still half the partition's share, so we take it as the bound before
+and still half the partition's share, so it stands as the bound before
 routing.
 
 The top's own cells and SRAMs draw 11.2 mW in the workload, and each

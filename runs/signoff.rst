@@ -18,9 +18,9 @@ the partition's and the base top's whole runs ended as at release 1.0.1::
     SIGNOFF PASS atr_top: 31 passed; not applicable: frozen, rebuilt, faults
 
 The ECO's sources then had to point the copied testbench at the copied cases
-(``3d728ad``), so we stopped the run before the ECO'd top's sign-off, brought
-the clone to ``945f134`` and ran the rest of the target's steps there by hand,
-on the same ``build/``: ``make eco`` (which remade the patched sources and
+(``3d728ad``), so the run was stopped before the ECO'd top's sign-off, the clone was
+brought to ``945f134``, and the rest of the target's steps ran there one by
+one, on the same ``build/``: ``make eco`` (which remade the patched sources and
 left the layout as it was), ``signoff run signoff/atr_top_eco.toml``,
 ``make checks`` and ``make -f checks/checks.mk checks-eco``. The ECO'd top's
 whole run ended::
@@ -269,8 +269,8 @@ The top's GDS of release 1.0 (rebuilt from ``bbc204d``, identical to the
 release) was checked once more with the kit's extra rules, by ``signoff run``
 on an uncommitted copy of ``signoff/atr_top.toml`` with ``extra_rules = true``,
 ``patience = 2`` (a time-out of 360 minutes) and ``--only drc``, started at
-the beginning of a session with nothing else of ours beside it at first. We
-stopped it after five hours. By then every rule set but two had finished
+the beginning of a session with no other run of the project beside it at
+first. It was stopped after five hours. By then every rule set but two had finished
 with no marker:
 
 .. list-table::

@@ -34,8 +34,8 @@ Cause and fix
 The latest sinks are the R2 bank above P3, at the far east end of the
 sample band (3.43 ns). The earliest are the SRAMs (2.53 ns), about 0.35 ns
 ahead of the registers around them. Moving the east R2 bank earlier would
-mean a tree of our own for the band. Delaying the SRAMs costs only read
-slack, of which the slow corner had 0.8 ns or more, so we took that side.
+mean a tree of the project's own for the band. Delaying the SRAMs costs only read
+slack, of which the slow corner had 0.8 ns or more, so that side was taken.
 
 ``flow/scripts/sram_taps.tcl`` keeps the SRAMs on the capture gates' nets
 and puts ``sg13g2_buf_1`` cells between that net and each ``A_CLK``, placed

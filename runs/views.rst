@@ -23,7 +23,7 @@ What ran
   (``views_top_macros``), which passed.
 - ``make views`` at ``95d188f``, which passed its checks and wrote the
   accuracy figures in ``doc/integration.rst``.
-- A comparison, by hand, of each level's slow model under its hand-off
+- A comparison, in a timer session outside ``make``, of each level's slow model under its hand-off
   constraints against the routed layout under the committed constraints.
 
 Shift mode at the top
@@ -44,15 +44,15 @@ high the bypass arc stands in ``func`` too, where the top's reset copy has
 about 2.6 ns on a path that does not exist. With ``scan_mode`` low, as in the
 functional model, ``shift`` loses the bypass.
 
-We write each corner's model twice, with ``scan_mode`` low and high, both with
-``scan_en`` free, and join the halves with ``flow/scripts/merge_views.py``.
+Each corner's model is written twice, with ``scan_mode`` low and high, both
+with ``scan_en`` free, and the halves are joined with ``flow/scripts/merge_views.py``.
 The arcs between ``rst_n`` and ``clk`` are kept from both halves under
 ``when`` conditions on ``scan_mode``. At each corner the join reports::
 
     conditioned rst_n from clk: 2 arcs with scan_mode low, 2 with it high
     joined atr_part_merged_slow: 271 pins, 1 pin pairs conditioned on scan_mode, 0 templates added
 
-Both timers honour the condition. Timed by hand on the top with the slow
+Both timers honour the condition. Timed outside ``make`` on the top with the slow
 model, ``u_part3/rst_n`` had 1.555 ns of setup slack in ``func`` and 20.678 ns
 in ``shift``. The sign-off's shift report now ends at the partition pin::
 
@@ -153,7 +153,7 @@ Unchecked and open
 - At the top's reset ports the model shows 2.653 ns more setup slack than the
   layout, because their bound ignores clock latency and the model holds the
   latency inside its arcs. That bound is judged on the block only.
-- The comparison of model and hand-off constraints was run by hand at the slow
+- The comparison of model and hand-off constraints was run outside ``make`` at the slow
   corner only, and is not part of ``make views``.
 - The ``scan_en`` arcs of the merged model are used by no sign-off, since the
   top holds ``scan_en`` constant in both modes, and were not compared with flat
