@@ -5,8 +5,9 @@ Design review
 The architecture was reviewed twice, by reviewers who had only the
 requirements and the plan. The first review came before design work. The
 second arrived while design work was under way, and its cases are numbered on
-from the first (17 to 19). The merge mask change of release 1.1 was
-reviewed on its own (20 to 22). Every finding was worked as a concrete failing
+from the first (17 to 19). Cases 20 to 22 concern the merge mask change of
+release 1.1, found by the same failing-case method when that change was
+specified, and are not from a review of their own. Every finding was worked as a concrete failing
 case. The table keeps each case, the fix taken into the plan and the
 specification, and the test or run that covers it. The state column says what
 has actually been run on the design.
@@ -189,8 +190,8 @@ Second review
      - ``checks/rules.py`` on the routed top: every Metal5 trunk lies on the
        middle free track; trunk spacing to supply straps still fails (open)
 
-Review of the merge mask change
-===============================
+Cases of the merge mask change
+==============================
 
 The merge mask of release 1.1 adds a register and changes the selection
 unit's weights, so the change was reviewed in the same way before its RTL was
