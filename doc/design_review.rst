@@ -194,9 +194,9 @@ Cases of the merge mask change
 ==============================
 
 The merge mask of release 1.1 adds a register and changes the selection
-unit's weights, so the change was reviewed in the same way before its RTL was
-written, from the requirements, ``plan.rst``, ``interface.rst`` and the
-change request.
+unit's weights, so its failing cases were worked out in the same way before
+its RTL was written, from the requirements, ``plan.rst``, ``interface.rst``
+and the change request.
 
 .. list-table::
    :header-rows: 1
