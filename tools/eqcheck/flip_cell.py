@@ -1,12 +1,9 @@
 #!/usr/bin/env python3
-"""Copy a netlist with one cell's function changed, as a bad input for an
-equivalence check: the first instance of the first cell type that the netlist
-holds among the pairs below takes the type of its partner, which has the same
-pins and another function."""
 import argparse
 import re
 import sys
 
+# Partners with the same pins and another function
 PAIRS = [
     ("sg13g2_nand2_1", "sg13g2_nor2_1"),
     ("sg13g2_nor2_1", "sg13g2_nand2_1"),
@@ -16,7 +13,7 @@ PAIRS = [
 
 
 def main():
-    parser = argparse.ArgumentParser(description=__doc__)
+    parser = argparse.ArgumentParser(description="Copy a netlist with one cell's function changed.")
     parser.add_argument("netlist")
     parser.add_argument("copy")
     args = parser.parse_args()
