@@ -1,6 +1,4 @@
 #!/usr/bin/env python3
-"""List the cells of a DEF that another DEF lacks (fill and decap cells left
-out), one name a line: the cells that an ECO added, for its picture."""
 import argparse
 import re
 import sys
@@ -25,7 +23,7 @@ def components(path):
 
 
 def main():
-    parser = argparse.ArgumentParser(description=__doc__)
+    parser = argparse.ArgumentParser(description="List the cells of a DEF that another DEF lacks, fill and decap cells left out.")
     parser.add_argument("start", help="the DEF before the change")
     parser.add_argument("changed", help="the DEF after it")
     args = parser.parse_args()
