@@ -617,3 +617,23 @@ Closure runs
      - 0
      - 5.09 mm2, 24,398 cells placed
      - ``signoff.rst``, Release 1.1
+   * - CI run at a3de057 (``.ci/run``, empty ``HOME``)
+     - both, and the ECO'd top
+     - detailed route at both levels and the ECO, sign-off's early, layout and timing groups at both levels, rule and floorplan checks on the ECO'd top, equivalence of the three routed netlists
+     - +0.300, +0.536 ns (ECO'd top not timed in CI)
+     - 0, 0
+     - +0.103, +0.161 ns
+     - not recorded
+     - 0, 0, 0
+     - as release 1.1
+     - ``signoff.rst``, Release 1.1: ``make signoff`` at a3de057
+   * - ``atr_part``, ``atr_top``, ``atr_top-eco`` (``make signoff`` at a3de057)
+     - both, and the ECO'd top
+     - whole sign-off, SIGNOFF PASS at each, CHECKS PASS on both tops
+     - +0.300, +0.536, +0.339 ns
+     - 0, 0, 0
+     - +0.103, +0.161, +0.161 ns
+     - not recorded
+     - 0, 0, 0
+     - 557,280 um2 a partition; 5.09 mm2 top, 24,255 and 24,398 cells placed
+     - ``signoff.rst``, Release 1.1: ``make signoff`` at a3de057

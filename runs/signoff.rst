@@ -7,8 +7,30 @@ builds from the checkout, the partition first, since the top's ``levels``
 check needs the partition's verdict on the same GDS and RTL. The figures
 below are recorded in ``runs/signoff.csv`` (``signoff run ... --record``).
 
-Release 1.1: the ECO'd top
-==========================
+Release 1.1: ``make signoff`` at a3de057
+========================================
+
+``make signoff`` was run from a clean clone of ``a3de057`` with an empty
+``build/``, while a CI run (``.ci/run`` with an empty ``HOME``, 27 minutes)
+shared the machine for its first half hour. It rebuilt the partition, the base
+top and the ECO'd top, ran the whole sign-off at each level and the project's
+checks on both tops, and took 97 minutes::
+
+    SIGNOFF PASS atr_part: 29 passed; not applicable: frozen, macros, rebuilt, levels, faults
+    SIGNOFF PASS atr_top: 31 passed; not applicable: frozen, rebuilt, faults
+    SIGNOFF PASS atr_top-eco: 32 passed; not applicable: rebuilt, faults
+    CHECKS PASS
+    CHECKS PASS
+
+The three final DEFs are identical to those of the earlier release 1.1 run
+below (``945f134``) and to those of the CI run, so every figure of that run's
+table stands. The commits since then changed the top's equivalence proof
+(``tools/README.rst``, Equivalence) and emptied ``signoff/pending``, and
+touched no input of the layouts. The two-link proof passed in the CI run on
+both tops, the ECO'd one included.
+
+Release 1.1 candidate at cab2667 and 945f134
+============================================
 
 ``make signoff`` was started from a clean clone of ``cab2667`` with an empty
 ``build/``. It rebuilt the partition, the base top and the ECO'd top, and

@@ -10,28 +10,28 @@ level (`atr_top`) with four identical hardened partitions (`atr_part`) of
 two channels each and one table SRAM per channel, so this delivery tracks 8
 carriers.
 
-![atr_top, routed](runs/atr_top_routed.png)
+![atr_top of release 1.1, routed](runs/atr_top_eco_routed.png)
 
 ## Status
 
-**Release 1.1 is commit `b884415`.** It adds the `MERGE_MASK` register
-(`doc/interface.rst`) to the top as an ECO on the routed database of release
-1.0.1: the released RTL and flow are unchanged, the RTL, model and testbench
-changes are patches in `eco/`, and `make eco` builds the ECO'd top
-(`runs/eco.rst`). In the release run the partition and the base top passed the
-whole sign-off (**SIGNOFF PASS**), and the ECO'd top passed 31 of its 32
-checks: its `record` check failed because `runs/signoff.csv` had no row for
-it yet, which has since been recorded. **Release 1.1 is therefore not signed
-off**: one whole sign-off run of the ECO'd top is still to be made. The
-project's own checks passed on both tops (`CHECKS PASS`). The equivalence
-checker left 47 points of the interpolator undecided on both top netlists
-(`signoff/pending`), where sign-off's `equiv` and `rtl` checks pass.
+**Release 1.1 is commit `a3de057`, signed off.** It adds the `MERGE_MASK`
+register (`doc/interface.rst`) to the top as an ECO on the routed database of
+release 1.0.1: the released RTL and flow are unchanged, the RTL, model and
+testbench changes are patches in `eco/`, and `make eco` builds the ECO'd top
+(`runs/eco.rst`). `make signoff` from a clean checkout of `a3de057` gave
+**SIGNOFF PASS** for the partition, the base top and the ECO'd top, and
+`CHECKS PASS` on both tops (`runs/signoff.rst`, Release 1.1). Nothing stands
+in `signoff/pending`. Commit `b884415`, first named as release 1.1, has the
+same layouts, but its ECO'd top had no whole sign-off run of its own and the
+equivalence checker left its top netlists undecided. From `a3de057` on, each
+top netlist is proved in two links, the synthesized netlist against the RTL
+and the routed netlist against the synthesized one (`tools/README.rst`).
 
 | release | commit | changes | figures |
 |---|---|---|---|
 | 1.0 | `b52ba0d` | first signed-off release | SIGNOFF PASS at both levels. Counted with the table SRAMs' clock pins, the block's clock spread was 0.899 ns, over the specification's 0.8 ns: the SRAMs were clocked 0.35 ns ahead of their registers, and `checks/skew.tcl` did not hold them to the limit. The top's sign-off timed shift mode on the partition's functional model, and the hand-off SDC named an internal reference pin. |
 | 1.0.1 | `3380e5a` | two buffers ahead of each SRAM clock pin; the skew check counts the SRAMs; input hold repaired 0.2 ns early in the layout, for flat timing; a partition timing view that holds in both modes for the top's sign-off; hand-off SDC with ports and clocks only; testbench cases at the period-boundary edges | `make signoff` at `3380e5a`: SIGNOFF PASS at both levels, CHECKS PASS; block spread 0.683 ns with the SRAMs; top setup +0.536 ns, hold +0.161 ns. Partition layout unchanged. |
-| 1.1 | `b884415` | merge mask ECO on the routed top (16 flops, 216 cells added, 73 removed, none moved, 492 nets rerouted); `make views` hands off the ECO'd top; the specified outcome of a `RUN` clear at a period's end, with bench cases | partition and base top SIGNOFF PASS; ECO'd top 31 of 32 checks (record had no row); CHECKS PASS on both tops; ECO'd top setup +0.339 ns, hold +0.161 ns, block spread 0.683 ns, scan chains up to 834 flops |
+| 1.1 | `a3de057` | merge mask ECO on the routed top (16 flops, 216 cells added, 73 removed, none moved, 492 nets rerouted); `make views` hands off the ECO'd top; the specified outcome of a `RUN` clear at a period's end, with bench cases; both top netlists proved equal to their RTL in two links, also in `make check` | `make signoff` at `a3de057`: SIGNOFF PASS for `atr_part`, `atr_top` and `atr_top-eco`, CHECKS PASS on both tops; ECO'd top setup +0.339 ns, hold +0.161 ns, block spread 0.683 ns, scan chains up to 834 flops. `b884415`, with the same layouts, lacked the ECO'd top's whole run and left the top proofs undecided. |
 
 Sizing: the block tracks 8 carriers with 8 table SRAMs, at
 `CHANNELS_PER_PART` = 2. The plan's value of 4 gave 40,553 cells a partition
@@ -44,11 +44,11 @@ each partition 787.92 x 707.28 um.
 
 ## Targets and results
 
-Figures come from the release 1.1 run (`runs/signoff.rst`, Release 1.1):
-sign-off runs `atr_part`, `atr_top` and `atr_top-eco` and the project's checks
-on the same layouts. Where two figures are given for the top, the first is the
-ECO'd top of release 1.1 and the second the base top of release 1.0.1, whose
-layout the run rebuilt identically.
+Figures come from `make signoff` at `a3de057` (`runs/signoff.rst`, Release
+1.1): sign-off runs `atr_part`, `atr_top` and `atr_top-eco` and the project's
+checks on the same layouts. Where two figures are given for the top, the first
+is the ECO'd top of release 1.1 and the second the base top of release 1.0.1,
+whose layout the run rebuilt identically.
 
 | target | limit | measured | run |
 |---|---|---|---|
@@ -70,6 +70,7 @@ layout the run rebuilt identically.
 | scan chains | <= 1,000 flops | 893 (partition), 834 and 819 (top) | `checks/scanshift.py` |
 | manufacturability rules | 0 violations | 0 of each rule at both levels and on the ECO'd top | `checks/rules.py` |
 | DRC, LVS, antennas | clean | clean; top with the main rules (the extra rules are in `runs/signoff.rst`) | sign-off `drc`, `lvs`, `antenna` |
+| equivalence of each routed netlist with its RTL | proved | proved: partition in one job, base and ECO'd top in two links each (CI run at `a3de057`) | `make equiv-part-layout equiv-top-layout equiv-top-eco` |
 | coverage | 90% lines and branches | top 99.3%, 98.4%; partition 99.5%, 97.8% | sign-off `coverage` |
 | mutants | 26 of 30, 14 of 20 | top 29 and 20, partition 30 and 19 | sign-off `mutants` |
 | power on the workload | | 99.4 and 99.3 mW (21.9 mW a partition) | sign-off `power` |
@@ -83,8 +84,8 @@ The test command is `make check`, which CI runs through `.ci/run`: the
 testbench with coverage and mutants, the flow at full size through detailed
 routing at both levels, the ECO of release 1.1 on the routed top,
 sign-off's early checks on each placed layout and its layout and timing
-checks on each routed one, equivalence of the routed netlists, and the
-floorplan and scan targets.
+checks on each routed one, equivalence of the three routed netlists, and
+the floorplan and scan targets. A CI run at `a3de057` took 27 minutes.
 
 | command | result |
 |---|---|
@@ -92,7 +93,9 @@ floorplan and scan targets.
 | `make synth` | netlists of both levels in `build/synth/` |
 | `make finish-part abstract-part finish-top` | both levels to GDS, partition views in `build/flow/` |
 | `make eco` | the patches of `eco/` applied to a copy of the sources, the patched top synthesized, and the ECO on the routed top, with its DEF, netlist, GDS and SPEF in `build/flow/atr_top_eco/final/` (`runs/eco.rst`) |
-| `make equiv-top-eco` | the ECO'd netlist against the patched RTL in the equivalence checker |
+| `make equiv-top-layout` | the routed top in two links: its synthesized netlist against the RTL, the routed netlist against the synthesized one |
+| `make equiv-top-eco` | the ECO'd netlist in the same two links, against the patched synthesis and RTL |
+| `make pictures pictures-routed pictures-eco` | the layout pictures in `runs/` |
 | `make -f checks/checks.mk checks-eco` | the project's own checks on the ECO'd top |
 | `make views` | hand-off views (GDS, LEF, Liberty, netlist, SPEF, SDC, rule report, manifest) and `model_accuracy.txt` in `build/views/` |
 | `make signoff` | everything rebuilt, the whole sign-off at each level, the project's own checks |
@@ -101,10 +104,11 @@ floorplan and scan targets.
 
 `build/` may be a link to a cache folder; every result rebuilds from the
 committed files. Wall times on this machine (15 cores), while other runs
-shared it: `make signoff` at `3380e5a` 60 min from a clean checkout,
-`make eco` about 3 min on a built top, `make views` 4.5 min on built
-layouts. The layout pictures in `runs/` are those of release 1.0; the SRAM
-clock buffers of 1.0.1 and the ECO's 216 cells do not show at their scale.
+shared it: `make signoff` at `a3de057` 97 minutes from a clean checkout,
+`make eco` about 3 minutes on a built top, `make views` 4.5 minutes on built
+layouts. The pictures in `runs/` come from a clean build of `a3de057`
+(`make pictures pictures-routed pictures-eco`): `atr_top_eco_cells.png` shows
+the ECO's 216 cells and their nets alone.
 
 ## Tools
 
