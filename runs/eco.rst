@@ -223,7 +223,9 @@ Not run, and weak points
   passed in 27 s on the ECO'd top of a clean build of ``945f134``, and
   ``make check`` now runs it.
 - The whole sign-off run (DRC, LVS, power, IR drop, gate-level simulation,
-  coverage and mutants) was not run on the ECO'd top.
+  coverage and mutants) was not part of this stage's runs. It was made later
+  in ``make signoff`` at ``a3de057``, on the same ECO'd layout, and passed
+  (``signoff.rst``, Release 1.1).
 - The router still moves neighbours of the new cells (42 nets here), so
   ``nets_rerouted`` counts more than the nets that the patch changes.
 - The 73 removed gates are named in the frozen table's exceptions. A change
