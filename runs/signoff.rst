@@ -27,7 +27,11 @@ below (``945f134``) and to those of the CI run, so every figure of that run's
 table stands. The commits since then changed the top's equivalence proof
 (``tools/README.rst``, Equivalence) and emptied ``signoff/pending``, and
 touched no input of the layouts. The two-link proof passed in the CI run on
-both tops, the ECO'd one included.
+both tops, the ECO'd one included. Sign-off's ``rtl`` check notes at both tops
+that 209 registers (116 in ``u_backend.u_interp``, 93 in
+``u_backend.u_select``, of 9,098 compare points at the base top and 9,146 at
+the ECO'd top) rest on 20,000 random cycles. The equivalence checker's
+two-link proof of the same netlists against the RTL rests on no random cycles.
 
 Release 1.1 candidate at cab2667 and 945f134
 ============================================
