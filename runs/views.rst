@@ -163,3 +163,37 @@ Unchecked and open
   and a fast half, on the halves it has just written. Its other refusals
   (different pins, a pin that differs outside its arcs) were not seen to
   fail.
+
+Release 1.1 hand-off, ``make views`` at a3de057
+===============================================
+
+``make views`` ran on the clean build of ``a3de057`` after its ``make
+signoff`` (2.5 minutes). The top's views now come from the ECO'd database,
+and the partition's from the released one. Both manifests name ``a3de057``
+and ``RULES PASS``, and the hand-off constraints passed their check
+(``HANDOFF SDC PASS``).
+
+The accuracy of the partition's views against flat timing on the ECO'd top,
+for paths between the top's own registers through a partition pin, matches
+the figures in ``doc/integration.rst``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode, corner
+     - setup, view less flat
+     - hold, view less flat
+   * - ``func``, slow
+     - +0.041 to +0.142 ns
+     - +0.045 to +0.081 ns
+   * - ``func``, fast
+     - +0.019 to +0.070 ns
+     - +0.019 to +0.040 ns
+   * - ``shift``, slow
+     - +0.041 to +0.142 ns
+     - +0.045 to +0.081 ns
+
+The merged view gives the same figures as each mode's own view. Over all
+endpoints the largest optimism is 0.392 ns, at ``scan_out`` ports, whose
+budgets count from another register in the flat session (see the note in
+``model_accuracy.txt``).
