@@ -637,3 +637,23 @@ Closure runs
      - 0, 0, 0
      - 557,280 um2 a partition; 5.09 mm2 top, 24,255 and 24,398 cells placed
      - ``signoff.rst``, Release 1.1: ``make signoff`` at a3de057
+   * - release runs at a3de057 (``--release``)
+     - both, and the ECO'd top
+     - whole sign-off with the release bars, SIGNOFF PASS at each
+     - +0.300, +0.536, +0.339 ns
+     - 0, 0, 0
+     - +0.103, +0.161, +0.161 ns
+     - not recorded
+     - 0, 0, 0
+     - as release 1.1
+     - ``signoff.rst``, Release runs at a3de057
+   * - ``make views`` at a3de057
+     - both, the top from the ECO'd database
+     - hand-off views, manifests with RULES PASS, view accuracy
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - as release 1.1
+     - ``views.rst``, Release 1.1 hand-off

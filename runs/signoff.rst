@@ -33,6 +33,22 @@ that 209 registers (116 in ``u_backend.u_interp``, 93 in
 the ECO'd top) rest on 20,000 random cycles. The equivalence checker's
 two-link proof of the same netlists against the RTL rests on no random cycles.
 
+Release runs at a3de057
+=======================
+
+On the same clean checkout and layouts, ``signoff run signoff/NAME.toml
+--release`` was run at each level, one after another (output folders
+``release_atr_part``, ``release_atr_top`` and ``release_atr_top_eco``). All
+three ended with the release bars met::
+
+    SIGNOFF PASS atr_part: 29 passed; not applicable: frozen, macros, rebuilt, levels, faults
+    SIGNOFF PASS atr_top: 31 passed; not applicable: frozen, rebuilt, faults
+    SIGNOFF PASS atr_top-eco: 32 passed; not applicable: rebuilt, faults
+
+They took 8.5, 26.5 and 24.6 minutes, the top's while ``make views`` shared
+the machine. At a release of over 10,000 cells the command runs the kit's
+main DRC rules only, and noted so at each level.
+
 Release 1.1 candidate at cab2667 and 945f134
 ============================================
 

@@ -20,7 +20,8 @@ release 1.0.1: the released RTL and flow are unchanged, the RTL, model and
 testbench changes are patches in `eco/`, and `make eco` builds the ECO'd top
 (`runs/eco.rst`). `make signoff` from a clean checkout of `a3de057` gave
 **SIGNOFF PASS** for the partition, the base top and the ECO'd top, and
-`CHECKS PASS` on both tops (`runs/signoff.rst`, Release 1.1). Nothing stands
+`CHECKS PASS` on both tops (`runs/signoff.rst`, Release 1.1), and the release
+runs (`--release`) passed at all three. Nothing stands
 in `signoff/pending`. Commit `b884415`, first named as release 1.1, has the
 same layouts, but its ECO'd top had no whole sign-off run of its own and the
 equivalence checker left its top netlists undecided. From `a3de057` on, each
