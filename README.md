@@ -75,7 +75,7 @@ whose layout the run rebuilt identically.
 | coverage | 90% lines and branches | top 99.3%, 98.4%; partition 99.5%, 97.8% | sign-off `coverage` |
 | mutants | 26 of 30, 14 of 20 | top 29 and 20, partition 30 and 19 | sign-off `mutants` |
 | power on the workload | | 99.4 and 99.3 mW (21.9 mW a partition) | sign-off `power` |
-| timing model against flat timing | | views optimistic by at most 0.142 ns between the top's registers, in both modes | `make views` at `95d188f` |
+| timing model against flat timing | | views optimistic by at most 0.142 ns between the top's registers, in both modes, on the ECO'd top | `make views` at `a3de057` |
 
 Open limits are listed in `doc/integration.rst` (Open items).
 
