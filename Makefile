@@ -183,8 +183,8 @@ signoff:
 # HAND-OFF VIEWS
 # Per level: routed GDS, LEF abstract, the final netlist with its scan chains,
 # Liberty and constraints per mode and corner, the flow's SPEF, the report of
-# the rule check and a manifest, and for the partition the merged Liberty
-# views that the top reads in both modes. Each mode's constraints are written
+# the rule check and a manifest, and at each level a merged Liberty view per
+# corner that serves both modes. Each mode's constraints are written
 # against the ports and clocks alone, once for each corner, because a budget
 # counts from that corner's mean clock arrival. The check must refuse
 # constraints that name a pin inside the block. The top's abstract leaves the
@@ -199,7 +199,7 @@ HANDOFF_SDC_CASE := tests/cases/check_handoff_sdc/atr_part_func_slow.sdc
 VIEWS_COMMIT = $(shell git rev-parse HEAD; git --no-optional-locks status --porcelain | grep -q . && echo dirty)
 EXTRACTION_RULES := $(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules
 
-.PHONY: views model-accuracy
+.PHONY: views model-accuracy top-merged-model
 # Release 1.1 hands off the ECO'd top, so the top's views come from the ECO's
 # final database.
 VIEW_RESULTS_atr_part = $(PART_RESULTS)
@@ -240,17 +240,63 @@ views:
 	$(call rules_run,$(PART_LAYOUT_DEF),) > $(VIEWS)/atr_part/atr_part_rules.txt || true
 	$(call rules_run,$(VIEW_FINAL_atr_top)/atr_top.def,$(TOP_EXTRA_LEFS)) > $(VIEWS)/atr_top/atr_top_rules.txt || true
 
+	$(MAKE) top-merged-model
 	$(MAKE) model-accuracy VIEWS_COMMIT="$(VIEWS_COMMIT)" TOP_LAYOUT_NETLIST=$(VIEW_FINAL_atr_top)/atr_top.v \
 		TOP_LAYOUT_SPEF=$(VIEW_FINAL_atr_top)/atr_top.spef
 
 	for level in $(VIEW_LEVELS); do \
-		models=""; \
-		test $$level = atr_part && models="--models $(MERGED_VIEWS)"; \
 		python3 $(SCRIPTS)/views_manifest.py $(VIEWS)/$$level --level $$level --commit "$(VIEWS_COMMIT)" \
-			--extraction $(EXTRACTION_RULES) --views $(VIEW_SETS) $$models > $(VIEWS)/logs/manifest_$$level.log \
-			|| { cat $(VIEWS)/logs/manifest_$$level.log; exit 1; }; \
+			--extraction $(EXTRACTION_RULES) --views $(VIEW_SETS) --models $(MERGED_VIEWS) \
+			> $(VIEWS)/logs/manifest_$$level.log || { cat $(VIEWS)/logs/manifest_$$level.log; exit 1; }; \
 	done
 	cat $(VIEWS)/atr_part/MANIFEST.txt $(VIEWS)/atr_top/MANIFEST.txt
+
+# MERGED TOP MODEL
+# As for the partition, each corner's model of the top that serves both modes
+# is joined from two halves, one with scan_mode low and one with it high, each
+# written in a session of its own. Under each mode's hand-off constraints, the
+# merged model must give every port the slack that the mode's own model gives,
+# and the comparison must refuse the functional model in shift mode, which
+# lacks the reset bypass.
+TOP_MERGED := $(VIEWS)/logs/merged
+top-merged-model:
+	rm -rf $(TOP_MERGED)
+	mkdir -p $(TOP_MERGED)
+	for corner in $(MERGED_CORNERS); do \
+		for value in 0 1; do \
+			log=$(TOP_MERGED)/atr_top_$${corner}_scan_mode$$value.log; \
+			LEVEL=atr_top MODE=merged SCAN_MODE=$$value CORNER=$$corner VIEWS_DIR=$(CURDIR)/$(TOP_MERGED) \
+			PART_VIEWS_DIR=$(PART_ABSTRACT) \
+				$(call router_session,atr_top,$(VIEW_RESULTS_atr_top)) $(SCRIPTS)/views.tcl > $$log 2>&1 \
+				|| { tail $$log; exit 1; }; \
+		done; \
+		python3 $(SCRIPTS)/merge_views.py --pin scan_mode --library atr_top_merged_$$corner \
+			$(TOP_MERGED)/atr_top_merged_$${corner}_scan_mode0.lib \
+			$(TOP_MERGED)/atr_top_merged_$${corner}_scan_mode1.lib \
+			--out $(VIEWS)/atr_top/atr_top_merged_$$corner.lib > $(TOP_MERGED)/$$corner.txt \
+			|| { cat $(TOP_MERGED)/$$corner.txt; exit 1; }; \
+		cat $(TOP_MERGED)/$$corner.txt; \
+	done
+
+	python3 $(SCRIPTS)/model_harness.py $(VIEWS)/atr_top/atr_top_merged_slow.lib --cell atr_top \
+		--module atr_top_harness --out $(TOP_MERGED)/harness.v
+	for session in $(addsuffix :own,$(VIEW_SETS)) $(addsuffix :merged,$(VIEW_SETS)) shift:slow:func; do \
+		IFS=: read mode corner model <<< "$$session"; \
+		test $$model = own && model=$$mode; \
+		name=$(TOP_MERGED)/$${mode}_$${corner}_$$model; \
+		MODEL=$(VIEWS)/atr_top/atr_top_$${model}_$$corner.lib SDC=$(VIEWS)/atr_top/atr_top_$${mode}_$$corner.sdc \
+		HARNESS=$(TOP_MERGED)/harness.v HARNESS_MODULE=atr_top_harness SLACK_FILE=$$name.tsv \
+			$(call router_session,atr_top,$(VIEW_RESULTS_atr_top)) $(SCRIPTS)/model_ports.tcl > $$name.log 2>&1 \
+			|| { tail $$name.log; exit 1; }; \
+	done
+	for view in $(VIEW_SETS); do \
+		mode=$${view%:*}; corner=$${view#*:}; \
+		python3 $(SCRIPTS)/compare_models.py $(TOP_MERGED)/$${mode}_$${corner}_$$mode.tsv \
+			$(TOP_MERGED)/$${mode}_$${corner}_merged.tsv --label "atr_top $$mode $$corner" || exit 1; \
+	done
+	! python3 $(SCRIPTS)/compare_models.py $(TOP_MERGED)/shift_slow_shift.tsv $(TOP_MERGED)/shift_slow_func.tsv \
+		--label "atr_top shift slow, functional model" > $(TOP_MERGED)/compare_bad.log
+	grep -q '^FAIL atr_top shift slow, functional model: rst_n hold' $(TOP_MERGED)/compare_bad.log
 
 # TIMING VIEW ACCURACY
 # The top's routed layout is timed with the partitions as their timing views,

@@ -28,6 +28,15 @@ set_propagated_clock [all_clocks]
 source $platform/setRC.tcl
 extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
 
+# HALF OF THE MERGED MODEL
+# The half has no constraints of its own to hand off, and the join of the two
+# halves happens outside the timer.
+if { $mode == "merged" } {
+  set name ${level}_merged_${corner}_scan_mode$::env(SCAN_MODE)
+  write_timing_model -library_name $name -cell_name $level $out/$name.lib
+  exit
+}
+
 # HAND-OFF CONSTRAINTS
 # The constraints are written against the block's ports and clocks alone, so
 # that they can be read beside the timing model. The committed files count a
