@@ -43,7 +43,7 @@ flat analysis.
    * - Liberty timing model
      - one per mode and corner (``func`` at slow, typ and fast, ``shift`` at
        slow and fast), each written in a session that loads that corner
-       alone. The partition's set also holds a merged model at slow, typ and
+       alone. Each level's set also holds a merged model at slow, typ and
        fast, which serves both modes.
    * - constraints
      - the committed SDC of each mode, written once per corner with every
@@ -103,6 +103,26 @@ their scan input whatever the scan enable.
 The top's layout flow still reads the functional models, which come out byte
 for byte as before, so the top's layout is unchanged. Its repair does not see
 the bypass arcs, which keep more than 20 ns of slack in ``shift``.
+
+Merged top model
+----------------
+
+An SoC whose timing takes one model per corner can read the top's merged
+model ``atr_top_merged_CORNER.lib`` in both modes. It is built as the
+partition's is, from two halves written in sessions of their own with
+``scan_en`` free. The half with ``scan_mode`` low is written under the
+functional constraints and the half with it high under the shift
+constraints, so that it keeps the shift mode's removal checks on the reset
+ports. At every corner the halves differ only in the arcs of ``rst_n`` and
+``rst_axi_n``, which the bypass of the two reset synchronizers changes, and
+those arcs are kept under conditions on ``scan_mode``. Like the partition's,
+the merged model holds arcs on ``scan_en``, which both modes hold constant.
+
+``make views`` times the model in a one-instance harness under each mode's
+hand-off constraints, once as that mode's own model and once as the merged
+model, and requires every port's worst setup and hold slack to agree within
+1 ps. The functional model in place of the merged one fails that comparison
+in ``shift`` at the reset ports, where it lacks the bypass.
 
 Hand-off constraints
 --------------------
@@ -635,7 +655,5 @@ Nothing stands in ``signoff/pending``. These limits of the hand-off remain:
 - The top's abstract gives no antenna area for the ten unread AXI inputs
   (``axi_awaddr[1:0]``, ``axi_araddr[1:0]``, ``axi_awprot``, ``axi_arprot``),
   which drive no gate.
-- The top's own models are written per mode, with no merged model. An SoC
-  whose timing takes one model per corner must choose the mode.
 - The models cannot carry the latency-free bound of the top's reset ports,
   so a timing of the SoC on the top's model does not judge it.
