@@ -657,3 +657,13 @@ Closure runs
      - not run
      - as release 1.1
      - ``views.rst``, Release 1.1 hand-off
+   * - ``make views`` at ffe5dcd
+     - both, the top from the ECO'd database
+     - hand-off views with the top's merged model, each merged model equal to the mode's own at every port, manifests with RULES PASS
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - as release 1.1
+     - ``views.rst``, Merged top model

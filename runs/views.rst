@@ -197,3 +197,95 @@ The merged view gives the same figures as each mode's own view. Over all
 endpoints the largest optimism is 0.392 ns, at ``scan_out`` ports, whose
 budgets count from another register in the flat session (see the note in
 ``model_accuracy.txt``).
+
+Merged top model, ``make views`` at ffe5dcd
+============================================
+
+The top's views held one Liberty model per mode and corner, so an SoC whose
+timing reads one model per corner had to choose the mode. ``make views`` now
+also writes ``atr_top_merged_CORNER.lib`` at slow, typ and fast, built as
+the partition's merged model is. The half with ``scan_mode`` low comes from
+the functional constraints and the half with it high from the shift
+constraints, each with ``scan_en`` free and in a session of its own, and
+``flow/scripts/merge_views.py`` joins them. The layouts are untouched.
+
+What ran
+========
+
+- ``make views`` on a copy of the clean build of ``a3de057`` in another
+  checkout, with the change not yet committed. It rebuilt both levels and the
+  ECO first, because the constraint file that the flow writes names the
+  checkout's path, and took 10.7 minutes. The final DEFs of the partition,
+  the base top and the ECO'd top came out byte-identical to those of
+  ``a3de057``.
+- ``make views`` at ``ffe5dcd`` on the same build, 3.9 minutes. The figures
+  below are from this run.
+- Before the change, at the slow corner, the same comparison by hand with a
+  first version whose high half used the functional constraints. That half
+  had lost the removal checks of both reset ports, because the functional
+  constraints cut hold from them, so the high half now comes from the shift
+  constraints.
+
+Results
+=======
+
+At every corner the join conditions the same two pairs::
+
+    conditioned rst_axi_n from clk: 1 arcs with scan_mode low, 2 with it high
+    conditioned rst_n from clk: 1 arcs with scan_mode low, 2 with it high
+    joined atr_top_merged_slow: 246 pins, 2 pin pairs conditioned on scan_mode, 0 templates added
+
+Each model was timed in a harness that holds one instance of it, under the
+mode's hand-off constraints at that corner, once as the mode's own model and
+once as the merged model. The worst setup and hold slack through each port
+agree within 1 ps in every view::
+
+    PASS atr_top func slow: 464 port checks, 0 differ by more than 0.001 ns
+    PASS atr_top func typ: 464 port checks, 0 differ by more than 0.001 ns
+    PASS atr_top func fast: 464 port checks, 0 differ by more than 0.001 ns
+    PASS atr_top shift slow: 466 port checks, 0 differ by more than 0.001 ns
+    PASS atr_top shift fast: 466 port checks, 0 differ by more than 0.001 ns
+
+The functional model timed in shift mode in place of the merged one fails
+the comparison, as it must. It has no removal check at either reset port and
+is 7.70 ns optimistic in setup at ``rst_n`` (in these lines the second figure
+is the functional model's)::
+
+    FAIL atr_top shift slow, functional model: rst_n setup: own model 20.23618, merged model 27.93723
+    FAIL atr_top shift slow, functional model: rst_n hold: own model 1.31879, merged model None
+    FAIL atr_top shift slow, functional model: 466 port checks, 4 differ by more than 0.001 ns
+
+The other figures of the run are as at ``a3de057``: ``HANDOFF SDC PASS``,
+``RULES PASS`` in both manifests, and a ``model_accuracy.txt`` equal line for
+line apart from the commit.
+
+Every model is written in a session that loads its corner alone. The clock
+to output delay of the first value in each table shows the corners apart,
+for example in ns:
+
+.. list-table::
+   :header-rows: 1
+
+   * - model, arc
+     - slow
+     - typ
+     - fast
+   * - ``atr_top``, ``clk`` to ``err_valid``, functional and merged
+     - 4.167
+     - 2.632
+     - 1.767
+   * - ``atr_part``, ``clk`` to ``res_valid``, functional and merged
+     - 1.643
+     - 1.042
+     - 0.704
+
+Unchecked and open
+==================
+
+- The merged top model was compared with the per-mode models only, not with
+  flat timing above the block, since the project has no level above the top.
+- Its ``scan_en`` arcs are used in neither mode, since both hand-off
+  constraints hold ``scan_en`` constant, and were not compared with anything.
+- The comparison refuses a model that differs at a port. Its other refusals
+  (different ports, a file without its end line, an unparsed line) were not
+  seen to fail.
