@@ -667,3 +667,23 @@ Closure runs
      - not run
      - as release 1.1
      - ``views.rst``, Merged top model
+   * - ``atr_part``, ``atr_top``, ``atr_top-eco`` (``make signoff`` at ffe5dcd)
+     - both, and the ECO'd top
+     - whole sign-off, SIGNOFF PASS at each, CHECKS PASS on both tops
+     - +0.300, +0.536, +0.339 ns
+     - 0, 0, 0
+     - +0.103, +0.161, +0.161 ns
+     - not recorded
+     - 0, 0, 0
+     - as release 1.1
+     - ``signoff.rst``, Release 1.1.1: ``make signoff`` at ffe5dcd
+   * - release runs at ffe5dcd (``--release``)
+     - both, and the ECO'd top
+     - whole sign-off with the release bars, SIGNOFF PASS at each
+     - +0.300, +0.536, +0.339 ns
+     - 0, 0, 0
+     - +0.103, +0.161, +0.161 ns
+     - not recorded
+     - 0, 0, 0
+     - as release 1.1
+     - ``signoff.rst``, Release runs at ffe5dcd

@@ -7,6 +7,43 @@ builds from the checkout, the partition first, since the top's ``levels``
 check needs the partition's verdict on the same GDS and RTL. The figures
 below are recorded in ``runs/signoff.csv`` (``signoff run ... --record``).
 
+Release 1.1.1: ``make signoff`` at ffe5dcd
+==========================================
+
+Release 1.1.1 adds the top's merged timing model to ``make views`` and
+changes no input of the layouts. ``make signoff`` was run from a clean clone
+of ``ffe5dcd`` with an empty ``build/``, while a DRC run of the ECO'd top
+with the kit's extra rules shared the machine. It rebuilt the partition, the base top and the
+ECO'd top, ran the whole sign-off at each level and the project's checks on
+both tops, and took 105 minutes::
+
+    SIGNOFF PASS atr_part: 29 passed; not applicable: frozen, macros, rebuilt, levels, faults
+    SIGNOFF PASS atr_top: 31 passed; not applicable: frozen, rebuilt, faults
+    SIGNOFF PASS atr_top-eco: 32 passed; not applicable: rebuilt, faults
+    CHECKS PASS
+    CHECKS PASS
+
+The three final DEFs are byte-identical to those of ``a3de057``, and every
+figure in the three ``report.json`` files equals that run's, apart from the
+simulation times. ``make views`` on the same build then passed in 4 minutes
+with the merged top model (``runs/views.rst``, Merged top model).
+
+Release runs at ffe5dcd
+=======================
+
+On the same clean checkout and layouts, after ``make views``, ``signoff run
+signoff/NAME.toml --release`` was run at each level, one after another
+(output folders ``release_atr_part``, ``release_atr_top`` and
+``release_atr_top_eco``). All three ended with the release bars met::
+
+    SIGNOFF PASS atr_part: 29 passed; not applicable: frozen, macros, rebuilt, levels, faults
+    SIGNOFF PASS atr_top: 31 passed; not applicable: frozen, rebuilt, faults
+    SIGNOFF PASS atr_top-eco: 32 passed; not applicable: rebuilt, faults
+
+They took 9, 34 and 33 minutes beside the DRC run with the extra rules. At
+a release of over 10,000 cells the command runs the kit's main DRC rules
+only, and noted so at each level.
+
 Release 1.1: ``make signoff`` at a3de057
 ========================================
 

@@ -220,6 +220,11 @@ What ran
   ``a3de057``.
 - ``make views`` at ``ffe5dcd`` on the same build, 3.9 minutes. The figures
   below are from this run.
+- ``make views`` on the clean clone of ``ffe5dcd`` after its ``make
+  signoff`` (``runs/signoff.rst``, Release 1.1.1), 4 minutes, as the hand-off
+  of release 1.1.1. Its manifests list the same models, byte for byte, and
+  differ from the run above only in the GDS dates and in the checkout's path
+  inside the rule reports.
 - Before the change, at the slow corner, the same comparison by hand with a
   first version whose high half used the functional constraints. That half
   had lost the removal checks of both reset ports, because the functional
@@ -286,6 +291,13 @@ Unchecked and open
   flat timing above the block, since the project has no level above the top.
 - Its ``scan_en`` arcs are used in neither mode, since both hand-off
   constraints hold ``scan_en`` constant, and were not compared with anything.
-- The comparison refuses a model that differs at a port. Its other refusals
-  (different ports, a file without its end line, an unparsed line) were not
-  seen to fail.
+- Inside ``make views`` the comparison is seen to refuse only a model that
+  differs at a port. Its other refusals were each seen once by hand, on
+  copies of the shift-mode slack file of the release build with a port left
+  out, without its end line, with one tab turned into a space, and with every
+  slack emptied::
+
+      FAIL bad noport: the ports differ: ['scan_en']
+      FAIL bad noend: /tmp/cmpbad/noend.tsv has no end line, so the timer did not finish
+      FAIL bad unparsed: unparsed line in /tmp/cmpbad/unparsed.tsv: 'axi_awready 28.49693\t0.863486'
+      FAIL bad untimed: no port is timed
