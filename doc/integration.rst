@@ -5,10 +5,11 @@ Integration notes
 Arucas-ATR reaches the SoC as one hard block, ``atr_top``, 3333.12 x
 1527.12 um (5.09 mm2). It holds four hardened copies of ``atr_part`` in a row
 along its south edge and 8 table SRAMs in its north strip, and it tracks 8
-carriers (``CHANNELS_PER_PART`` = 2). Release 1.1 hands off the top of
-release 1.0.1 with the merge mask ECO (``MERGE_MASK`` at 0x001C) made on its
-routed database. The partitions, their layouts and views are those of
-release 1.0.1. The sign-off state of each release is in the README and in
+carriers (``CHANNELS_PER_PART`` = 2). Release 1.1.1 hands off the layouts of
+release 1.1, which are the top of release 1.0.1 with the merge mask ECO
+(``MERGE_MASK`` at 0x001C) made on its routed database, and adds a merged
+timing model of the top to the views. The partitions, their layouts and views
+are those of release 1.0.1. The sign-off state of each release is in the README and in
 ``runs/signoff.rst``. The views are built from the layouts that the flow
 rebuilds identically from the checkout, the top's from the ECO's final
 database.

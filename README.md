@@ -14,16 +14,19 @@ carriers.
 
 ## Status
 
-**Release 1.1 is commit `a3de057`, signed off.** It adds the `MERGE_MASK`
-register (`doc/interface.rst`) to the top as an ECO on the routed database of
-release 1.0.1: the released RTL and flow are unchanged, the RTL, model and
-testbench changes are patches in `eco/`, and `make eco` builds the ECO'd top
-(`runs/eco.rst`). `make signoff` from a clean checkout of `a3de057` gave
+**Release 1.1.1 is commit `ffe5dcd`, signed off.** It adds a merged timing
+model of the top at each corner to the hand-off views, which serves both
+modes (`doc/integration.rst`, Merged top model); the layouts are those of
+release 1.1. Release 1.1 added the `MERGE_MASK` register
+(`doc/interface.rst`) to the top as an ECO on the routed database of release
+1.0.1: the released RTL and flow are unchanged, the RTL, model and testbench
+changes are patches in `eco/`, and `make eco` builds the ECO'd top
+(`runs/eco.rst`). `make signoff` from a clean checkout of `ffe5dcd` gave
 **SIGNOFF PASS** for the partition, the base top and the ECO'd top, and
-`CHECKS PASS` on both tops (`runs/signoff.rst`, Release 1.1), and the release
-runs (`--release`) passed at all three. Nothing stands
-in `signoff/pending`. Commit `b884415`, first named as release 1.1, has the
-same layouts, but its ECO'd top had no whole sign-off run of its own and the
+`CHECKS PASS` on both tops (`runs/signoff.rst`, Release 1.1.1), and the
+release runs (`--release`) passed at all three. Nothing stands in
+`signoff/pending`. Commit `b884415`, first named as release 1.1, has the same
+layouts, but its ECO'd top had no whole sign-off run of its own and the
 equivalence checker left its top netlists undecided. From `a3de057` on, each
 top netlist is proved in two links, the synthesized netlist against the RTL
 and the routed netlist against the synthesized one (`tools/README.rst`).
@@ -33,6 +36,7 @@ and the routed netlist against the synthesized one (`tools/README.rst`).
 | 1.0 | `b52ba0d` | first signed-off release | SIGNOFF PASS at both levels. Counted with the table SRAMs' clock pins, the block's clock spread was 0.899 ns, over the specification's 0.8 ns: the SRAMs were clocked 0.35 ns ahead of their registers, and `checks/skew.tcl` did not hold them to the limit. The top's sign-off timed shift mode on the partition's functional model, and the hand-off SDC named an internal reference pin. |
 | 1.0.1 | `3380e5a` | two buffers ahead of each SRAM clock pin; the skew check counts the SRAMs; input hold repaired 0.2 ns early in the layout, for flat timing; a partition timing view that holds in both modes for the top's sign-off; hand-off SDC with ports and clocks only; testbench cases at the period-boundary edges | `make signoff` at `3380e5a`: SIGNOFF PASS at both levels, CHECKS PASS; block spread 0.683 ns with the SRAMs; top setup +0.536 ns, hold +0.161 ns. Partition layout unchanged. |
 | 1.1 | `a3de057` | merge mask ECO on the routed top (16 flops, 216 cells added, 73 removed, none moved, 492 nets rerouted); `make views` hands off the ECO'd top; the specified outcome of a `RUN` clear at a period's end, with bench cases; both top netlists proved equal to their RTL in two links, also in `make check` | `make signoff` at `a3de057`: SIGNOFF PASS for `atr_part`, `atr_top` and `atr_top-eco`, CHECKS PASS on both tops; ECO'd top setup +0.339 ns, hold +0.161 ns, block spread 0.683 ns, scan chains up to 834 flops. `b884415`, with the same layouts, lacked the ECO'd top's whole run and left the top proofs undecided. |
+| 1.1.1 | `ffe5dcd` | a merged timing model of the top per corner in the hand-off views, compared port by port with each mode's model in `make views`; layouts unchanged | `make signoff` at `ffe5dcd`: SIGNOFF PASS for `atr_part`, `atr_top` and `atr_top-eco`, CHECKS PASS on both tops, every sign-off figure as at `a3de057` and the final DEFs byte-identical; merged top model equal to each mode's model at every port within 1 ps. |
 
 Sizing: the block tracks 8 carriers with 8 table SRAMs, at
 `CHANNELS_PER_PART` = 2. The plan's value of 4 gave 40,553 cells a partition
@@ -45,9 +49,9 @@ each partition 787.92 x 707.28 um.
 
 ## Targets and results
 
-Figures come from `make signoff` at `a3de057` (`runs/signoff.rst`, Release
-1.1): sign-off runs `atr_part`, `atr_top` and `atr_top-eco` and the project's
-checks on the same layouts. Where two figures are given for the top, the first
+Figures come from `make signoff` at `ffe5dcd` (`runs/signoff.rst`, Release
+1.1.1): sign-off runs `atr_part`, `atr_top` and `atr_top-eco` and the
+project's checks on the same layouts. Where two figures are given for the top, the first
 is the ECO'd top of release 1.1 and the second the base top of release 1.0.1,
 whose layout the run rebuilt identically.
 
@@ -75,7 +79,8 @@ whose layout the run rebuilt identically.
 | coverage | 90% lines and branches | top 99.3%, 98.4%; partition 99.5%, 97.8% | sign-off `coverage` |
 | mutants | 26 of 30, 14 of 20 | top 29 and 20, partition 30 and 19 | sign-off `mutants` |
 | power on the workload | | 99.4 and 99.3 mW (21.9 mW a partition) | sign-off `power` |
-| timing model against flat timing | | views optimistic by at most 0.142 ns between the top's registers, in both modes, on the ECO'd top | `make views` at `a3de057` |
+| timing model against flat timing | | views optimistic by at most 0.142 ns between the top's registers, in both modes, on the ECO'd top | `make views` at `ffe5dcd` |
+| top's merged model against each mode's model | | equal at every port within 1 ps, 464 port checks in `func`, 466 in `shift` | `make views` at `ffe5dcd` |
 
 Open limits are listed in `doc/integration.rst` (Open items).
 
@@ -98,15 +103,15 @@ the floorplan and scan targets. A CI run at `a3de057` took 27 minutes.
 | `make equiv-top-eco` | the ECO'd netlist in the same two links, against the patched synthesis and RTL |
 | `make pictures pictures-routed pictures-eco` | the layout pictures in `runs/` |
 | `make -f checks/checks.mk checks-eco` | the project's own checks on the ECO'd top |
-| `make views` | hand-off views (GDS, LEF, Liberty, netlist, SPEF, SDC, rule report, manifest) and `model_accuracy.txt` in `build/views/` |
+| `make views` | hand-off views (GDS, LEF, Liberty per mode and merged, netlist, SPEF, SDC, rule report, manifest) and `model_accuracy.txt` in `build/views/` |
 | `make signoff` | everything rebuilt, the whole sign-off at each level, the project's own checks |
 | `make -f checks/checks.mk checks` | the project's own checks on the routed layouts |
 | `python3 model/gen_cases.py` | the test cases, regenerated and replayed through the model |
 
 `build/` may be a link to a cache folder; every result rebuilds from the
 committed files. Wall times on this machine (15 cores), while other runs
-shared it: `make signoff` at `a3de057` 97 minutes from a clean checkout,
-`make eco` about 3 minutes on a built top, `make views` 4.5 minutes on built
+shared it: `make signoff` at `ffe5dcd` 105 minutes from a clean checkout,
+`make eco` about 3 minutes on a built top, `make views` 4 minutes on built
 layouts. The pictures in `runs/` come from a clean build of `a3de057`
 (`make pictures pictures-routed pictures-eco`): `atr_top_eco_cells.png` shows
 the ECO's 216 cells and their nets alone.
