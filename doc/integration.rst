@@ -648,11 +648,12 @@ Open items
 Nothing stands in ``signoff/pending``. These limits of the hand-off remain:
 
 - The top's DRC in ``make signoff`` and in the release runs uses the kit's
-  main rules, as the sign-off command does at a release of this size. Two
-  runs with the extra rules (``top_drc_extra`` and ``top_drc_extra2``, the
-  second stopped after five hours) were clean in every set but one. The
-  latch-up rules LU.c and LU.c1 never finished and are unchecked on the top's
-  GDS. The partition passes every extra set.
+  main rules, as the sign-off command does at a release of this size. Three
+  runs with the extra rules (``top_drc_extra``, ``top_drc_extra2`` and, on
+  the ECO'd top of release 1.1, ``eco_drc_extra``, the last two stopped after
+  five hours) were clean in every set that finished. The latch-up rules LU.c
+  and LU.c1 never finished and are unchecked on the top's GDS. The partition
+  passes every extra set.
 - The top's abstract gives no antenna area for the ten unread AXI inputs
   (``axi_awaddr[1:0]``, ``axi_araddr[1:0]``, ``axi_awprot``, ``axi_arprot``),
   which drive no gate.

@@ -687,3 +687,13 @@ Closure runs
      - 0, 0, 0
      - as release 1.1
      - ``signoff.rst``, Release runs at ffe5dcd
+   * - ``eco_drc_extra``
+     - ``atr_top``, ECO'd
+     - sign-off DRC with the extra rules, stopped after five hours with LU.c and LU.c1 unfinished
+     - not run
+     - not run
+     - not run
+     - not run
+     - 0 in every finished set
+     - as release 1.1
+     - ``signoff.rst``, Top DRC with the extra rules on release 1.1's top

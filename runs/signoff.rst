@@ -341,6 +341,65 @@ They took 5.8 and 19.2 minutes, while other runs shared the machine. At a
 release of over 10,000 cells the command runs the kit's main DRC rules only,
 and noted so at both levels.
 
+Top DRC with the extra rules on release 1.1's top, run ``eco_drc_extra``
+========================================================================
+
+The ECO'd top's GDS of release 1.1 (the clean build of ``a3de057``) was
+checked with the kit's extra rules by ``signoff run`` on an uncommitted copy
+of ``signoff/atr_top_eco.toml`` with ``extra_rules = true``, ``patience = 3``
+and ``--only drc``, ``-j 9``. It was started at the beginning of a session,
+at 03:46, on an idle machine. From 04:08 the clean ``make signoff``, the
+release runs and a CI run of release 1.1.1 shared the machine. The command
+ran four rule sets at a time, each on one core in flat mode.
+
+It was stopped after five hours, at 08:46. Every rule set but one had
+finished with no marker. Extra set 0, which had not finished in five hours in
+``top_drc_extra2``, finished here:
+
+.. list-table::
+   :header-rows: 1
+
+   * - rule set
+     - started
+     - finished after
+     - markers
+   * - extra set 2 (LU.d)
+     - 03:46
+     - 14 min
+     - 0
+   * - extra set 3 (LU.d1)
+     - 04:01
+     - 18 min
+     - 0
+   * - extra set 5
+     - 04:20
+     - 10 min
+     - 0
+   * - extra set 1 (LU.a)
+     - 03:46
+     - 44 min
+     - 0
+   * - wells, front end, back end
+     - 04:30 to 04:41
+     - 20, 9 and 7 min
+     - 0
+   * - extra set 0 (well, buried layer and active rules)
+     - 03:46
+     - 4 h 24 min
+     - 0
+   * - extra set 4 (LU.c, LU.c1)
+     - 03:46
+     - not finished after 5 h 0 min
+     - unknown
+
+The latch-up rules LU.c and LU.c1 therefore remain unchecked on the top's
+GDS after three runs, the first of 180 minutes and two of five hours. Each
+of the two rules grows the abutted well and substrate ties inside the merged
+active area by up to 6 um in 0.21 um steps. In the partition's whole runs the
+same set took under 10 minutes on a die a ninth of the top's area, so its
+time grows much faster than the area. Every other rule set of the kit is
+clean on this GDS.
+
 Top DRC with the extra rules again, run ``top_drc_extra2``
 =========================================================
 
