@@ -697,3 +697,13 @@ Closure runs
      - 0 in every finished set
      - as release 1.1
      - ``signoff.rst``, Top DRC with the extra rules on release 1.1's top
+   * - CI run at 599c64e (``.ci/run``, empty ``HOME``)
+     - both, and the ECO'd top
+     - as the CI run at a3de057, passed in 23 minutes
+     - +0.300, +0.536 ns (ECO'd top not timed in CI)
+     - 0, 0
+     - +0.103, +0.161 ns
+     - not recorded
+     - 0, 0, 0
+     - as release 1.1
+     - ``signoff.rst``, Release 1.1.1: ``make signoff`` at ffe5dcd

@@ -27,6 +27,8 @@ The three final DEFs are byte-identical to those of ``a3de057``, and every
 figure in the three ``report.json`` files equals that run's, apart from the
 simulation times. ``make views`` on the same build then passed in 4 minutes
 with the merged top model (``runs/views.rst``, Merged top model).
+A CI run (``.ci/run`` with an empty ``HOME``) on a clean clone of
+``599c64e``, which holds the release and its records, passed in 23 minutes.
 
 Release runs at ffe5dcd
 =======================
