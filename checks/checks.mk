@@ -33,6 +33,8 @@ PART_LAYOUT_NETLIST ?= $(call newest,$(CHECKS_PART_RESULTS),v)
 TOP_LAYOUT_NETLIST ?= $(call newest,$(CHECKS_TOP_RESULTS),v)
 PART_LAYOUT_SPEF ?= $(call newest,$(CHECKS_PART_RESULTS),spef)
 TOP_LAYOUT_SPEF ?= $(call newest,$(CHECKS_TOP_RESULTS),spef)
+PART_LAYOUT_GDS ?= $(CHECKS_ROOT)/build/flow/atr_part/final/atr_part.gds
+TOP_LAYOUT_GDS ?= $(CHECKS_ROOT)/build/flow/atr_top/final/atr_top.gds
 
 LIBS_SLOW := $(CHECKS_KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
 	$(CHECKS_KIT)/sg13g2_sram/lib/$(CHECKS_SRAM)_slow_1p08V_125C.lib
@@ -46,9 +48,9 @@ SRAM_MODELS := $(CHECKS_KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_b
 .PHONY: checks checks-negative check-xcheck check-latency check-util check-skew check-flat
 .PHONY: check-rules check-scanshift check-xcheck-negative check-latency-negative
 .PHONY: check-util-negative check-skew-negative check-flat-negative check-rules-negative
-.PHONY: check-scanshift-negative
+.PHONY: check-scanshift-negative check-antenna check-antenna-negative
 
-CHECKS := xcheck latency util skew flat rules scanshift
+CHECKS := xcheck latency util skew flat rules scanshift antenna
 
 # Every check runs, and the target fails when any of them did.
 checks:
@@ -66,7 +68,7 @@ ECO_SOURCES ?= $(CHECKS_ROOT)/build/eco
 checks-eco:
 	@$(MAKE) --no-print-directory -f $(CHECKS_DIR)/checks.mk checks CHECKS_BUILD=$(CHECKS_BUILD)/eco \
 		TOP_LAYOUT_DEF=$(ECO_FINAL)/atr_top.def TOP_LAYOUT_NETLIST=$(ECO_FINAL)/atr_top.v \
-		TOP_LAYOUT_SPEF=$(ECO_FINAL)/atr_top.spef LATENCY_TOP_NETLIST=$(ECO_SOURCES)/synth/atr_top/atr_top.v \
+		TOP_LAYOUT_SPEF=$(ECO_FINAL)/atr_top.spef TOP_LAYOUT_GDS=$(ECO_FINAL)/atr_top.gds LATENCY_TOP_NETLIST=$(ECO_SOURCES)/synth/atr_top/atr_top.v \
 		XCHECK_RTL=$(ECO_SOURCES)/src/rtl
 
 checks-negative:
@@ -210,3 +212,16 @@ check-scanshift-negative:
 	mkdir -p $(CHECKS_BUILD)
 	python3 $(CHECKS_CASES)/check_scanshift/scan_enable_low.py $(PART_LAYOUT_NETLIST) $(CHECKS_BUILD)/scanshift_bad.v
 	$(call expect_failure,scanshift,$(call scanshift_run,atr_part,$(CHECKS_BUILD)/scanshift_bad.v,$(CELL_MODELS),$(CHECKS_BUILD)/scanshift_bad),^FAIL chain [0-9]+: .* bits wrong)
+
+# STRICT ANTENNA RULES
+# The merged GDS of each level, the top with its partitions and SRAMs.
+check-antenna:
+	$(CHECKS_DIR)/antenna.sh $(CHECKS_BUILD)/antenna $(PART_LAYOUT_GDS):atr_part $(TOP_LAYOUT_GDS):atr_top
+
+# The bad input is one transistor whose gate ends on a 100 um Metal1 wire.
+check-antenna-negative:
+	rm -rf $(CHECKS_BUILD)/antenna_bad
+	mkdir -p $(CHECKS_BUILD)/antenna_bad
+	klayout -b -r $(CHECKS_CASES)/check_antenna/long_gate_wire.py -rd output=$(CHECKS_BUILD)/antenna_bad/antenna_case.gds
+	$(call expect_failure,antenna,$(CHECKS_DIR)/antenna.sh $(CHECKS_BUILD)/antenna_bad/run \
+		$(CHECKS_BUILD)/antenna_bad/antenna_case.gds:antenna_case,^FAIL antenna_case: Ant.b_Metal1 1)
