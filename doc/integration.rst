@@ -645,7 +645,11 @@ unknown state, with this protocol, and passes on the same layouts.
 Open items
 ==========
 
-Nothing stands in ``signoff/pending``. These limits of the hand-off remain:
+Nothing stands in ``signoff/pending``. Beyond the sign-off command's antenna
+check, the GDS of both levels and of the ECO'd top passes the kit's antenna
+rules in the stricter form of ``checks/antenna.sh``, in which a diode counts
+only from the layer that joins it (``runs/signoff.rst``, Strict antenna
+rules). These limits of the hand-off remain:
 
 - The top's DRC in ``make signoff`` and in the release runs uses the kit's
   main rules, as the sign-off command does at a release of this size. Three

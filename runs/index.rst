@@ -707,3 +707,23 @@ Closure runs
      - 0, 0, 0
      - as release 1.1
      - ``signoff.rst``, Release 1.1.1: ``make signoff`` at ffe5dcd
+   * - strict antenna rules by hand on the GDS of ``ffe5dcd``
+     - both, and the ECO'd top
+     - the kit's antenna deck with the diode counted layer by layer, 0 violations at each
+     - not run
+     - not run
+     - not run
+     - not run
+     - 0, 0, 0
+     - as release 1.1
+     - ``signoff.rst``, Strict antenna rules: ``make signoff`` at 1961d98
+   * - ``atr_part``, ``atr_top``, ``atr_top-eco`` (``make signoff`` at 1961d98)
+     - both, and the ECO'd top
+     - whole sign-off, SIGNOFF PASS at each, CHECKS PASS on both tops with ``check-antenna``
+     - +0.300, +0.536, +0.339 ns
+     - 0, 0, 0
+     - +0.103, +0.161, +0.161 ns
+     - not recorded
+     - 0, 0, 0
+     - as release 1.1
+     - ``signoff.rst``, Strict antenna rules: ``make signoff`` at 1961d98

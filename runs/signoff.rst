@@ -7,6 +7,70 @@ builds from the checkout, the partition first, since the top's ``levels``
 check needs the partition's verdict on the same GDS and RTL. The figures
 below are recorded in ``runs/signoff.csv`` (``signoff run ... --record``).
 
+Strict antenna rules: ``make signoff`` at 1961d98
+=================================================
+
+The kit's antenna deck counts a net as protected by a diode when a contacted
+diffusion joins it on any layer, including a driver that only a higher metal
+reaches. A gate whose driver joins it only through a higher metal, as
+across a partition's edge, is then excused on the lower layers too, and the
+sign-off command does not judge such nets. We added ``check-antenna``
+(``checks/antenna.sh``), which runs a copy of the installed deck with the
+diode taken layer by layer and every other net held to the limits without a
+diode, on the merged GDS of each level. It is
+part of ``make checks``, so ``make signoff`` runs it on the base top and on
+the ECO'd top, with the partition beside each.
+
+Before the check was written, the same edits of the deck ran by hand on the
+GDS of the clean build of ``ffe5dcd``, four threads each, side by side:
+
+.. list-table::
+   :header-rows: 1
+
+   * - layout
+     - wall time
+     - peak memory
+     - violations
+   * - ``atr_part``
+     - 7 min 42 s
+     - 1.5 GB
+     - 0
+   * - ``atr_top``, base
+     - 29 min 51 s
+     - 3.8 GB
+     - 0
+   * - ``atr_top``, ECO'd
+     - 30 min 14 s
+     - 3.8 GB
+     - 0
+
+The partition holds no diode, and the top holds its 255 (510 diode
+recognition shapes). On its bad input, one transistor whose gate ends on a
+100 um Metal1 wire, the check fails with one line for each metal layer from
+``Ant.b_Metal1`` to ``Ant.b_TopMetal2``, in 3 seconds.
+
+``make signoff`` was then run from a clean clone of ``1961d98`` with an empty
+``build/`` on an otherwise idle machine. It took 151 minutes, of which the
+strict antenna rules took 32 and 31 minutes on the base and the ECO'd top.
+The first four lines of the checks below are those of the base top, the
+last four those of the ECO'd top::
+
+    SIGNOFF PASS atr_part: 29 passed; not applicable: frozen, macros, rebuilt, levels, faults
+    SIGNOFF PASS atr_top: 31 passed; not applicable: frozen, rebuilt, faults
+    SIGNOFF PASS atr_top-eco: 32 passed; not applicable: rebuilt, faults
+    INFO atr_part: 0 violations
+    INFO atr_top: 0 violations
+    ANTENNA PASS
+    CHECKS PASS
+    INFO atr_part: 0 violations
+    INFO atr_top: 0 violations
+    ANTENNA PASS
+    CHECKS PASS
+
+The three final DEFs are byte-identical to those of ``ffe5dcd``, and every
+figure in the three ``report.json`` files equals that run's, apart from the
+simulation times.
+
 Release 1.1.1: ``make signoff`` at ffe5dcd
 ==========================================
 

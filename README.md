@@ -24,8 +24,11 @@ changes are patches in `eco/`, and `make eco` builds the ECO'd top
 (`runs/eco.rst`). `make signoff` from a clean checkout of `ffe5dcd` gave
 **SIGNOFF PASS** for the partition, the base top and the ECO'd top, and
 `CHECKS PASS` on both tops (`runs/signoff.rst`, Release 1.1.1), and the
-release runs (`--release`) passed at all three. Nothing stands in
-`signoff/pending`. Commit `b884415`, first named as release 1.1, has the same
+release runs (`--release`) passed at all three. Commit `1961d98` adds a
+check of the kit's antenna rules in a stricter form to `make signoff`, and
+`make signoff` from a clean checkout of it passed the same way on the same
+layouts, that check included (`runs/signoff.rst`, Strict antenna rules).
+Nothing stands in `signoff/pending`. Commit `b884415`, first named as release 1.1, has the same
 layouts, but its ECO'd top had no whole sign-off run of its own and the
 equivalence checker left its top netlists undecided. From `a3de057` on, each
 top netlist is proved in two links, the synthesized netlist against the RTL
@@ -49,8 +52,9 @@ each partition 787.92 x 707.28 um.
 
 ## Targets and results
 
-Figures come from `make signoff` at `ffe5dcd` (`runs/signoff.rst`, Release
-1.1.1): sign-off runs `atr_part`, `atr_top` and `atr_top-eco` and the
+Figures come from `make signoff` at `1961d98` (`runs/signoff.rst`, Strict
+antenna rules), whose layouts and sign-off figures equal those of release
+1.1.1 at `ffe5dcd`: sign-off runs `atr_part`, `atr_top` and `atr_top-eco` and the
 project's checks on the same layouts. Where two figures are given for the top, the first
 is the ECO'd top of release 1.1 and the second the base top of release 1.0.1,
 whose layout the run rebuilt identically.
@@ -75,6 +79,7 @@ whose layout the run rebuilt identically.
 | scan chains | <= 1,000 flops | 893 (partition), 834 and 819 (top) | `checks/scanshift.py` |
 | manufacturability rules | 0 violations | 0 of each rule at both levels and on the ECO'd top | `checks/rules.py` |
 | DRC, LVS, antennas | clean | clean; top with the main rules (the extra rules are in `runs/signoff.rst`) | sign-off `drc`, `lvs`, `antenna` |
+| antenna rules with the diode counted layer by layer | 0 violations | 0 on the GDS of the partition, the base top and the ECO'd top | `checks/antenna.sh` |
 | equivalence of each routed netlist with its RTL | proved | proved: partition in one job, base and ECO'd top in two links each (CI run at `a3de057`) | `make equiv-part-layout equiv-top-layout equiv-top-eco` |
 | coverage | 90% lines and branches | top 99.3%, 98.4%; partition 99.5%, 97.8% | sign-off `coverage` |
 | mutants | 26 of 30, 14 of 20 | top 29 and 20, partition 30 and 19 | sign-off `mutants` |
@@ -109,8 +114,10 @@ the floorplan and scan targets. A CI run at `599c64e` took 23 minutes.
 | `python3 model/gen_cases.py` | the test cases, regenerated and replayed through the model |
 
 `build/` may be a link to a cache folder; every result rebuilds from the
-committed files. Wall times on this machine (15 cores), while other runs
-shared it: `make signoff` at `ffe5dcd` 105 minutes from a clean checkout,
+committed files. Wall times on this machine (15 cores): `make signoff` at
+`1961d98` 151 minutes from a clean checkout on an idle machine (105 at
+`ffe5dcd`, before the strict antenna check, while another run shared it), and,
+while other runs shared the machine,
 `make eco` about 3 minutes on a built top, `make views` 4 minutes on built
 layouts. The pictures in `runs/` come from a clean build of `a3de057`
 (`make pictures pictures-routed pictures-eco`): `atr_top_eco_cells.png` shows
