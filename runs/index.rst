@@ -727,3 +727,13 @@ Closure runs
      - 0, 0, 0
      - as release 1.1
      - ``signoff.rst``, Strict antenna rules: ``make signoff`` at 1961d98
+   * - CI run at 776093b (``.ci/run``, empty ``HOME``)
+     - both, and the ECO'd top
+     - as the CI run at a3de057, passed in 23 minutes
+     - +0.300, +0.536 ns (ECO'd top not timed in CI)
+     - 0, 0
+     - +0.103, +0.161 ns
+     - not recorded
+     - 0, 0, 0
+     - as release 1.1
+     - ``signoff.rst``, Strict antenna rules: ``make signoff`` at 1961d98

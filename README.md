@@ -96,7 +96,7 @@ testbench with coverage and mutants, the flow at full size through detailed
 routing at both levels, the ECO of release 1.1 on the routed top,
 sign-off's early checks on each placed layout and its layout and timing
 checks on each routed one, equivalence of the three routed netlists, and
-the floorplan and scan targets. A CI run at `599c64e` took 23 minutes.
+the floorplan and scan targets. A CI run at `776093b` took 23 minutes.
 
 | command | result |
 |---|---|
