@@ -18,8 +18,9 @@ SRAM_LEF := $(KIT_REF)/sg13g2_sram/lef/$(SRAM).lef
 SRAM_LIB_SLOW := $(KIT_REF)/sg13g2_sram/lib/$(SRAM)_slow_1p08V_125C.lib
 
 include tools/tools.mk
+include products/product.mk
 
-SYNTH_DIR := $(CURDIR)/build/synth
+SYNTH_DIR := $(PRODUCT_BUILD)/synth
 
 # INPUT STAMPS
 # A stage reruns when the content of its inputs changes, not their dates. Each
@@ -34,7 +35,62 @@ endef
 
 # The files that synthesis read last time, or the whole RTL folder before the
 # first run, so that an edit at one level leaves the other level's netlist alone.
-read_sources = $(or $(shell sed -n 's|^file ||p' $(1) 2>/dev/null),$(wildcard rtl/*.sv))
+# A product's copy of the sources is also an input, made first.
+read_sources = $(or $(shell sed -n 's|^file ||p' $(1) 2>/dev/null),\
+	$(patsubst $(CURDIR)/%,%,$(wildcard $(PRODUCT_SRC)/rtl/*.sv)))
+PRODUCT_INPUTS := $(if $(PRODUCT_PATCHES),$(PRODUCT_BUILD)/design.json)
+
+# PRODUCT SOURCES
+# A product other than the default builds from a copy of the released RTL,
+# bench, model and cases, with its patches applied and its package values set.
+# Its cases are generated again by the copy's model, and its design
+# descriptions name the copy's files.
+PRODUCT_COPIED := rtl tb model tests/cases design.json designs
+PRODUCT_VALUES := CHANNELS_PER_PART=$(CHANNELS_PER_PART) SCAN_CHAINS_PART=$(SCAN_CHAINS_PART) \
+	SCAN_CHAINS_TOP=$(SCAN_CHAINS_TOP)
+
+.PHONY: product-sources product-package-check
+product-sources: $(PRODUCT_INPUTS) product-package-check
+
+# The copy is made again only when the content of its inputs changes.
+$(PRODUCT_BUILD)/sources.sha256: products/$(PRODUCT).mk products/set_package.py $(PRODUCT_PATCHES) \
+		$(shell find $(PRODUCT_COPIED) -type f) FORCE
+	@$(call stamp_update,$(PRODUCT_VALUES))
+
+$(PRODUCT_BUILD)/design.json: $(PRODUCT_BUILD)/sources.sha256
+	rm -rf $(PRODUCT_SRC).next
+	mkdir -p $(PRODUCT_SRC).next
+	cp -r --parents $(PRODUCT_COPIED) $(PRODUCT_SRC).next/
+	for patch in $(PRODUCT_PATCHES); do \
+		patch -p1 --batch --forward -s -d $(PRODUCT_SRC).next < $$patch \
+			|| { echo "product: $$patch does not apply"; exit 1; }; \
+	done
+	find $(PRODUCT_SRC).next -name '*.orig' -delete
+	python3 products/set_package.py $(PRODUCT_SRC).next/rtl/atr_pkg.sv $(PRODUCT_VALUES)
+	test "$$(grep -c '"tests/cases/"' $(PRODUCT_SRC).next/tb/atr_tb.sv)" = 1 \
+		|| { echo "product: the testbench no longer names its case folder once"; exit 1; }
+	sed -i 's|"tests/cases/"|"$(patsubst $(CURDIR)/%,%,$(PRODUCT_SRC))/tests/cases/"|' $(PRODUCT_SRC).next/tb/atr_tb.sv
+	cd $(PRODUCT_SRC).next && python3 model/gen_cases.py > gen_cases.log 2>&1 \
+		|| { tail gen_cases.log; exit 1; }
+	rm -rf $(PRODUCT_SRC).old
+	test ! -d $(PRODUCT_SRC) || mv $(PRODUCT_SRC) $(PRODUCT_SRC).old
+	mv $(PRODUCT_SRC).next $(PRODUCT_SRC)
+	rm -rf $(PRODUCT_SRC).old
+	cp $(PRODUCT_SRC)/designs/atr_part.json $(PRODUCT_SRC)/atr_part.json
+	python3 $(CURDIR)/flow/eco/patched_design.py $(PRODUCT_SRC)/atr_part.json --root $(CURDIR) \
+		--copied $(PRODUCT_COPIED) > $(PRODUCT_BUILD)/atr_part.json.next
+	cmp -s $(PRODUCT_BUILD)/atr_part.json.next $(PRODUCT_BUILD)/atr_part.json \
+		&& rm $(PRODUCT_BUILD)/atr_part.json.next || mv $(PRODUCT_BUILD)/atr_part.json.next $(PRODUCT_BUILD)/atr_part.json
+	python3 $(CURDIR)/flow/eco/patched_design.py $(PRODUCT_SRC)/design.json --root $(CURDIR) \
+		--copied $(PRODUCT_COPIED) > $@.next
+	cmp -s $@.next $@ && rm $@.next || mv $@.next $@
+
+# The default product's package must hold its product file's values.
+product-package-check:
+	for item in $(PRODUCT_VALUES); do \
+		grep -Eq "localparam int $${item%=*} = $${item#*=};" $(PRODUCT_SRC)/rtl/atr_pkg.sv \
+			|| { echo "product: $(PRODUCT_SRC)/rtl/atr_pkg.sv does not hold $$item"; exit 1; }; \
+	done
 
 # PARTITION SYNTHESIS
 PART_DIR := $(SYNTH_DIR)/atr_part
@@ -43,13 +99,13 @@ PART_SETTINGS := $(SYNTH_EFFORT) $(SYNTH_DONT_USE) $(STD_LIB_SLOW)
 
 $(PART_DIR)/inputs.sha256: $(call read_sources,$(PART_DIR)/ref.findings) \
     $(PART_SDC) constraints/atr_part_ports.tcl constraints/atr_environment.tcl \
-    tools/synth.tcl tools/tools.mk FORCE
+    tools/synth.tcl tools/tools.mk $(PRODUCT_INPUTS) FORCE
 	@$(call stamp_update,$(PART_SETTINGS))
 
-PART_SOURCES := $(CURDIR)/rtl/atr_pkg.sv $(CURDIR)/rtl/atr_part.sv
+PART_SOURCES := $(PRODUCT_SRC)/rtl/atr_pkg.sv $(PRODUCT_SRC)/rtl/atr_part.sv
 
 $(PART_DIR)/atr_part.v: $(PART_DIR)/inputs.sha256
-	$(call synth_run,atr_part,$(PART_DIR),$(CURDIR)/$(PART_SDC),$(PART_SOURCES),,$(STD_LIB_SLOW),$(STD_LEF))
+	$(call synth_run,atr_part,$(PART_DIR),$(CURDIR)/$(PART_SDC),$(PART_SOURCES),,$(STD_LIB_SLOW),$(STD_LEF),$(PRODUCT_SRC)/rtl)
 
 synth-part: $(PART_DIR)/atr_part.v
 
@@ -61,15 +117,15 @@ TOP_SDC := constraints/atr_top_func.sdc
 TOP_SETTINGS := $(SYNTH_EFFORT) $(SYNTH_DONT_USE) $(STD_LIB_SLOW) $(SRAM_LIB_SLOW)
 
 $(TOP_DIR)/inputs.sha256: $(call read_sources,$(TOP_DIR)/ref.findings) \
-    $(TOP_SDC) constraints/atr_environment.tcl tools/synth.tcl tools/tools.mk FORCE
+    $(TOP_SDC) constraints/atr_environment.tcl tools/synth.tcl tools/tools.mk $(PRODUCT_INPUTS) FORCE
 	@$(call stamp_update,$(TOP_SETTINGS))
 
-TOP_SOURCES := $(CURDIR)/rtl/atr_pkg.sv $(CURDIR)/rtl/atr_top.sv
+TOP_SOURCES := $(PRODUCT_SRC)/rtl/atr_pkg.sv $(PRODUCT_SRC)/rtl/atr_top.sv
 TOP_LIBS := $(STD_LIB_SLOW) $(SRAM_LIB_SLOW)
 TOP_LEFS := $(STD_LEF) $(SRAM_LEF)
 
 $(TOP_DIR)/atr_top.v: $(TOP_DIR)/inputs.sha256
-	$(call synth_run,atr_top,$(TOP_DIR),$(CURDIR)/$(TOP_SDC),$(TOP_SOURCES),atr_part,$(TOP_LIBS),$(TOP_LEFS))
+	$(call synth_run,atr_top,$(TOP_DIR),$(CURDIR)/$(TOP_SDC),$(TOP_SOURCES),atr_part,$(TOP_LIBS),$(TOP_LEFS),$(PRODUCT_SRC)/rtl)
 
 synth-top: $(TOP_DIR)/atr_top.v
 
@@ -86,7 +142,7 @@ synth-timing-part: $(PART_DIR)/atr_part.v
 
 # The partitions are timed by their slow view once the layout has written one
 # from the present partition netlist. An older view may have other port widths.
-PART_VIEW := $(CURDIR)/build/flow/atr_part/abstract/atr_part_func_slow.lib
+PART_VIEW := $(PRODUCT_BUILD)/flow/atr_part/abstract/atr_part_func_slow.lib
 PART_VIEW_SLOW ?= $(shell test $(PART_VIEW) -nt $(PART_DIR)/atr_part.v && echo $(PART_VIEW))
 
 synth-timing-top: $(TOP_DIR)/atr_top.v
@@ -108,11 +164,11 @@ equiv: equiv-part equiv-top
 
 # A netlist of the layout, with its scan chains, is proved against the same
 # RTL. The default is the flow's final netlist of each level.
-LAYOUT_PART_NETLIST ?= $(CURDIR)/build/flow/atr_part/results/ihp-sg13g2/atr_part/base/6_final.v
-LAYOUT_TOP_NETLIST ?= $(CURDIR)/build/flow/atr_top/results/ihp-sg13g2/atr_top/base/6_final.v
+LAYOUT_PART_NETLIST ?= $(PRODUCT_BUILD)/flow/atr_part/results/ihp-sg13g2/atr_part/base/6_final.v
+LAYOUT_TOP_NETLIST ?= $(PRODUCT_BUILD)/flow/atr_top/results/ihp-sg13g2/atr_top/base/6_final.v
 
 equiv-part-layout: $(LAYOUT_PART_NETLIST) $(PART_DIR)/atr_part.v
-	$(call equiv_scan_run,atr_part,$(PART_DIR),$<,$(STD_LIB_SLOW),$(PART_SOURCES),)
+	$(call equiv_scan_run,atr_part,$(PART_DIR),$<,$(STD_LIB_SLOW),$(PART_SOURCES),,$(PRODUCT_SRC)/rtl)
 
 # At the top, the layout's timing repair rebuilds some multiplier logic, and a
 # single proof from the RTL to the routed netlist ended undecided. The proof
@@ -128,27 +184,33 @@ equiv-top-layout: $(LAYOUT_TOP_NETLIST) $(TOP_DIR)/atr_top.v
 -include flow/eco/eco.mk
 
 # CONTINUOUS INTEGRATION
-# The testbench with coverage and mutants, the flow at full size through
-# detailed routing at both levels, the ECO of release 1.1 on the routed top
-# (flow/eco/eco.mk), sign-off's early checks on each placed
-# layout and its layout and timing checks on each routed one, equivalence of
-# the routed netlists, the ECO'd one included, and the floorplan and scan
-# targets. Items listed in
-# signoff/pending leave a level open without failing it.
+# For each product: the testbench with coverage and mutants, the flow at full
+# size through detailed routing at both levels, sign-off's early checks on
+# each placed layout and its layout and timing checks on each routed one,
+# equivalence of the routed netlists, and the floorplan and scan targets on
+# the placed and routed layouts. The default product adds the ECO of release
+# 1.1 on its routed top (flow/eco/eco.mk) and the proof of the ECO'd netlist.
+# Items listed in signoff/pending leave a level open without failing it.
 SIGNOFF := signoff
 SIGNOFF_OUT := build/signoff
 LAYOUT_GROUPS := placement,macros,grid,routing,antenna,slack,clocks,electrical,sdc,constrained,exceptions,structure,crossings
+PRODUCTS := atr atr12
+CI_OUT := $(SIGNOFF_OUT)/ci_$(PRODUCT)
 
-.PHONY: check check-function check-flow check-early check-layout signoff
+.PHONY: check check-product check-function check-flow check-early check-layout check-placed signoff flows
 
-check: check-function check-flow check-eco check-early check-layout check-routed
-	$(MAKE) equiv-part-layout LAYOUT_PART_NETLIST=$(CURDIR)/build/flow/atr_part/final/atr_part.v
-	$(MAKE) equiv-top-layout LAYOUT_TOP_NETLIST=$(CURDIR)/build/flow/atr_top/final/atr_top.v
-	$(MAKE) equiv-top-eco
+check: flows
+	for product in $(PRODUCTS); do $(MAKE) --no-print-directory PRODUCT=$$product check-product || exit 1; done
 
-check-function:
-	$(SIGNOFF) run signoff/atr_top.toml --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/ci_top_function
-	$(SIGNOFF) run signoff/atr_part.toml --only lock,design,bench --out $(SIGNOFF_OUT)/ci_part_function
+check-product: check-function check-flow $(if $(PRODUCT_PATCHES),,check-eco) check-early check-layout \
+		check-placed check-routed
+	$(MAKE) equiv-part-layout LAYOUT_PART_NETLIST=$(PRODUCT_BUILD)/flow/atr_part/final/atr_part.v
+	$(MAKE) equiv-top-layout LAYOUT_TOP_NETLIST=$(PRODUCT_BUILD)/flow/atr_top/final/atr_top.v
+	$(if $(PRODUCT_PATCHES),,$(MAKE) equiv-top-eco)
+
+check-function: $(PRODUCT_INPUTS)
+	$(SIGNOFF) run $(SIGNOFF_TOP) --only lock,design,bench,coverage,mutants --out $(CI_OUT)_top_function
+	$(SIGNOFF) run $(SIGNOFF_PART) --only lock,design,bench --out $(CI_OUT)_part_function
 
 # place-* also reports the placed timing and writes the placed DEF that the
 # early checks read.
@@ -159,26 +221,50 @@ check-flow:
 	$(MAKE) finish-top
 
 check-early: check-flow
-	$(SIGNOFF) run signoff/atr_part.toml --early $(PART_RESULTS)/3_place.def --out $(SIGNOFF_OUT)/ci_part_early
-	$(SIGNOFF) run signoff/atr_top.toml --early $(TOP_RESULTS)/3_place.def --out $(SIGNOFF_OUT)/ci_top_early
+	$(SIGNOFF) run $(SIGNOFF_PART) --early $(PART_RESULTS)/3_place.def --out $(CI_OUT)_part_early
+	$(SIGNOFF) run $(SIGNOFF_TOP) --early $(TOP_RESULTS)/3_place.def --out $(CI_OUT)_top_early
 
 check-layout: check-flow
-	$(SIGNOFF) run signoff/atr_part.toml --only $(LAYOUT_GROUPS) --out $(SIGNOFF_OUT)/ci_part_layout
-	$(SIGNOFF) run signoff/atr_top.toml --only $(LAYOUT_GROUPS) --out $(SIGNOFF_OUT)/ci_top_layout
+	$(SIGNOFF) run $(SIGNOFF_PART) --only $(LAYOUT_GROUPS) --out $(CI_OUT)_part_layout
+	$(SIGNOFF) run $(SIGNOFF_TOP) --only $(LAYOUT_GROUPS) --out $(CI_OUT)_top_layout
+
+check-placed: check-flow
+	$(MAKE) -f flow/flow.mk check-floorplan
+
+# BOTH PRODUCTS' FLOWS
+# The two products' partitions are built side by side, the default product's
+# flow on 8 threads and ATR-12's on 7, then their tops the same way. Each
+# product's log is in build/logs.
+FLOW_LOGS := build/logs
+side_by_side = mkdir -p $(FLOW_LOGS); \
+	$(MAKE) --no-print-directory $(1) > $(FLOW_LOGS)/atr_$(2).log 2>&1 & first=$$!; \
+	$(MAKE) --no-print-directory PRODUCT=atr12 $(1) > $(FLOW_LOGS)/atr12_$(2).log 2>&1 & second=$$!; \
+	failed=""; wait $$first || failed="$$failed atr"; wait $$second || failed="$$failed atr12"; \
+	for product in $$failed; do tail -30 $(FLOW_LOGS)/$${product}_$(2).log; done; \
+	test -z "$$failed" || { echo "flows: $(2) failed for$$failed"; exit 1; }; \
+	echo "flows: $(2) of both products built"
+
+flows:
+	$(MAKE) --no-print-directory PRODUCT=atr12 product-sources
+	$(MAKE) --no-print-directory product-package-check
+	$(call side_by_side,place-part finish-part abstract-part,part)
+	$(call side_by_side,place-top finish-top,top)
 
 # SIGN-OFF
-# Every level rebuilt from this checkout, the ECO'd top included, the whole
-# sign-off run at each level (the partition first, since the top's run needs
-# its verdict), and the project's own checks on both tops.
-signoff:
-	$(MAKE) finish-part abstract-part
-	$(MAKE) finish-top
+# Every level of both products rebuilt from this checkout, the ECO'd top
+# included, the whole sign-off run at each level (each partition first, since
+# its top's run needs its verdict), and the project's own checks on both tops
+# of the default product and on ATR-12.
+signoff: flows
 	$(MAKE) eco
 	$(SIGNOFF) run signoff/atr_part.toml
 	$(SIGNOFF) run signoff/atr_top.toml
 	$(SIGNOFF) run signoff/atr_top_eco.toml
+	$(SIGNOFF) run signoff/atr12_part.toml
+	$(SIGNOFF) run signoff/atr12_top.toml
 	$(MAKE) checks
 	$(MAKE) -f checks/checks.mk checks-eco
+	$(MAKE) -f checks/checks.mk checks PRODUCT=atr12
 
 # HAND-OFF VIEWS
 # Per level: routed GDS, LEF abstract, the final netlist with its scan chains,
@@ -191,7 +277,7 @@ signoff:
 # reserved Metal5 tracks and the keep-out open for the SoC. The rule check's
 # report is handed off whatever its verdict, and the manifest records that
 # verdict.
-VIEWS := build/views
+VIEWS := $(patsubst $(CURDIR)/%,%,$(PRODUCT_BUILD))/views
 VIEW_LEVELS := atr_part atr_top
 VIEW_SETS := func:slow func:typ func:fast shift:slow shift:fast
 MERGED_VIEWS := merged:slow merged:typ merged:fast
@@ -199,18 +285,32 @@ HANDOFF_SDC_CASE := tests/cases/check_handoff_sdc/atr_part_func_slow.sdc
 VIEWS_COMMIT = $(shell git rev-parse HEAD; git --no-optional-locks status --porcelain | grep -q . && echo dirty)
 EXTRACTION_RULES := $(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules
 
-.PHONY: views model-accuracy top-merged-model
-# Release 1.1 hands off the ECO'd top, so the top's views come from the ECO's
-# final database.
+.PHONY: views product-views model-accuracy top-merged-model
+# The default product hands off the ECO'd top of release 1.1, so its top's
+# views come from the ECO's final database. ATR-12 has MERGE_MASK built in and
+# hands off its own routed top.
 VIEW_RESULTS_atr_part = $(PART_RESULTS)
-VIEW_RESULTS_atr_top = $(ECO_RESULTS)
 VIEW_FINAL_atr_part = $(ATR_BUILD)/atr_part/final
+ifeq ($(PRODUCT_PATCHES),)
+VIEW_RESULTS_atr_top = $(ECO_RESULTS)
 VIEW_FINAL_atr_top = $(ECO_WORK)/final
+VIEW_TOP_SPEF = $(ECO_WORK)/final/atr_top.spef
+VIEW_TOP_BUILD := eco
+else
+VIEW_RESULTS_atr_top = $(TOP_RESULTS)
+VIEW_FINAL_atr_top = $(ATR_BUILD)/atr_top/final
+VIEW_TOP_SPEF = $(TOP_RESULTS)/6_final.spef
+VIEW_TOP_BUILD := finish-top
+endif
 
+# Each product's views go to its own folder, build/views and build/atr12/views.
 views:
+	for product in $(PRODUCTS); do $(MAKE) --no-print-directory PRODUCT=$$product product-views || exit 1; done
+
+product-views:
 	$(MAKE) finish-part abstract-part
 	$(MAKE) finish-top
-	$(MAKE) eco
+	$(MAKE) $(VIEW_TOP_BUILD)
 	rm -rf $(VIEWS)
 	mkdir -p $(VIEWS)/logs $(addprefix $(VIEWS)/,$(VIEW_LEVELS))
 
@@ -235,14 +335,14 @@ views:
 	cp $(VIEW_FINAL_atr_part)/atr_part.gds $(VIEW_FINAL_atr_part)/atr_part.v $(VIEWS)/atr_part/
 	cp $(VIEW_RESULTS_atr_part)/6_final.spef $(VIEWS)/atr_part/atr_part.spef
 	cp $(VIEW_FINAL_atr_top)/atr_top.gds $(VIEW_FINAL_atr_top)/atr_top.v $(VIEWS)/atr_top/
-	cp $(VIEW_FINAL_atr_top)/atr_top.spef $(VIEWS)/atr_top/atr_top.spef
+	cp $(VIEW_TOP_SPEF) $(VIEWS)/atr_top/atr_top.spef
 
 	$(call rules_run,$(PART_LAYOUT_DEF),) > $(VIEWS)/atr_part/atr_part_rules.txt || true
 	$(call rules_run,$(VIEW_FINAL_atr_top)/atr_top.def,$(TOP_EXTRA_LEFS)) > $(VIEWS)/atr_top/atr_top_rules.txt || true
 
 	$(MAKE) top-merged-model
 	$(MAKE) model-accuracy VIEWS_COMMIT="$(VIEWS_COMMIT)" TOP_LAYOUT_NETLIST=$(VIEW_FINAL_atr_top)/atr_top.v \
-		TOP_LAYOUT_SPEF=$(VIEW_FINAL_atr_top)/atr_top.spef
+		TOP_LAYOUT_SPEF=$(VIEW_TOP_SPEF)
 
 	for level in $(VIEW_LEVELS); do \
 		python3 $(SCRIPTS)/views_manifest.py $(VIEWS)/$$level --level $$level --commit "$(VIEWS_COMMIT)" \

@@ -1,9 +1,10 @@
 # PATHS
 ATR_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))..)
 ATR_FLOW := $(ATR_ROOT)/flow
-ATR_BUILD := $(ATR_ROOT)/build/flow
-PART_NETLIST ?= $(ATR_ROOT)/build/synth/atr_part/atr_part.v
-TOP_NETLIST ?= $(ATR_ROOT)/build/synth/atr_top/atr_top.v
+include $(ATR_ROOT)/products/product.mk
+ATR_BUILD := $(PRODUCT_BUILD)/flow
+PART_NETLIST ?= $(PRODUCT_BUILD)/synth/atr_part/atr_part.v
+TOP_NETLIST ?= $(PRODUCT_BUILD)/synth/atr_top/atr_top.v
 PICTURE_TOOL ?= openroad
 SCRIPTS := $(ATR_FLOW)/scripts
 
@@ -35,10 +36,11 @@ router-check:
 # orfs_step LEVEL,RESULTS,TARGETS
 orfs_step = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(ATR_FLOW)/$(1)/config.mk WORK_HOME=$(ATR_BUILD)/$(1) \
-	OPENROAD_EXE=$(OPENROAD_EXE) ATR_ROOT=$(ATR_ROOT) ATR_FLOW=$(ATR_FLOW) ATR_BUILD=$(ATR_BUILD) $(3)
+	OPENROAD_EXE=$(OPENROAD_EXE) ATR_ROOT=$(ATR_ROOT) ATR_FLOW=$(ATR_FLOW) ATR_BUILD=$(ATR_BUILD) \
+	$(if $(PRODUCT_THREADS),NUM_CORES=$(PRODUCT_THREADS)) $(3)
 
 router_session = TMPDIR=/tmp RESULTS_DIR=$(2) PLAN_DIR=$(ATR_BUILD)/$(1)/plan LEVEL=$(1) \
-	ATR_ROOT=$(ATR_ROOT) $(OPENROAD_EXE) -no_init -threads 8 -exit
+	ATR_ROOT=$(ATR_ROOT) ATR_BUILD=$(ATR_BUILD) $(OPENROAD_EXE) -no_init -threads $(or $(PRODUCT_THREADS),8) -exit
 
 # stamp LEVEL,RESULTS,SECTIONS,FILES,PREVIOUS,CLEARED,VARIABLES
 stamp = python3 $(SCRIPTS)/stage_stamp.py $@ --config $(ATR_FLOW)/$(1)/config.mk \
@@ -107,8 +109,15 @@ $(ATR_BUILD)/$(1)/final/$(1).def: $(2)/6_final.odb
 endef
 
 # PARTITION
-$(PART_PLAN): $(PART_NETLIST) $(SCRIPTS)/floorplan.py $(ATR_ROOT)/rtl/atr_pkg.sv
-	python3 $(SCRIPTS)/floorplan.py part --netlist $(PART_NETLIST) --out $(@D)
+# The product sets the partition's growth over the scan netlist and the
+# arrangement of the hold registers.
+PLAN_PRODUCT = --package $(PRODUCT_SRC)/rtl/atr_pkg.sv --growth $(PART_GROWTH) --hold-columns $(HOLD_COLUMNS) \
+	--sram-rows $(or $(SRAM_ROWS),4) $(if $(SRAM_CHANNEL),--sram-channel $(SRAM_CHANNEL)) \
+	$(if $(SRAM_COLUMN_GAP),--sram-column-gap $(SRAM_COLUMN_GAP)) $(if $(BAND),--band $(BAND)) \
+	$(if $(NORTH_MARGIN),--north-margin $(NORTH_MARGIN))
+
+$(PART_PLAN): $(PART_NETLIST) $(SCRIPTS)/floorplan.py $(PRODUCT_SRC)/rtl/atr_pkg.sv $(ATR_ROOT)/products/$(PRODUCT).mk
+	python3 $(SCRIPTS)/floorplan.py part --netlist $(PART_NETLIST) $(PLAN_PRODUCT) --out $(@D)
 
 $(PART_RESULTS)/1_2_yosys.v: $(PART_NETLIST) $(PART_PLAN)
 	mkdir -p $(@D)
@@ -194,8 +203,8 @@ clean-part:
 
 # TOP
 $(TOP_PLAN): $(TOP_NETLIST) $(PART_ABSTRACT)/atr_part.lef $(SCRIPTS)/floorplan.py \
-		$(ATR_ROOT)/rtl/atr_pkg.sv
-	python3 $(SCRIPTS)/floorplan.py top --netlist $(TOP_NETLIST) \
+		$(PRODUCT_SRC)/rtl/atr_pkg.sv $(ATR_ROOT)/products/$(PRODUCT).mk
+	python3 $(SCRIPTS)/floorplan.py top --netlist $(TOP_NETLIST) $(PLAN_PRODUCT) \
 		--part-lef $(PART_ABSTRACT)/atr_part.lef --out $(@D)
 
 $(TOP_RESULTS)/1_2_yosys.v: $(TOP_NETLIST) $(TOP_PLAN)
@@ -260,7 +269,7 @@ place-repair-top: router-check
 PART_WORKLOAD_MW ?= 22.3
 TOP_WORKLOAD_MW ?= 11.2
 IR_KIT := $(PDK_ROOT)/ihp-sg13g2/libs.ref
-ir_limit = $(shell python3 -c "import tomllib; print(tomllib.load(open('$(ATR_ROOT)/signoff/$(1).limits.toml', 'rb'))['limits']['ir_drop_pct'])")
+ir_limit = $(shell python3 -c "import tomllib; print(tomllib.load(open('$(ATR_ROOT)/signoff/$(subst atr_,$(PRODUCT)_,$(1)).limits.toml', 'rb'))['limits']['ir_drop_pct'])")
 
 # ir_estimate LEVEL,RESULTS,POWER_MW,LIBS
 ir_estimate = mkdir -p $(ATR_BUILD)/$(1)/ir && IR_DIR=$(ATR_BUILD)/$(1)/ir STAGE=$(IR_STAGE) \
@@ -288,26 +297,29 @@ picture = TMPDIR=/tmp QT_QPA_PLATFORM=offscreen LEVEL=$(1) DEF=$(2) IMAGE=$(3) U
 
 .PHONY: pictures pictures-routed
 pictures:
-	$(call picture,atr_part,$(PART_RESULTS)/3_place.def,$(ATR_ROOT)/runs/atr_part_placed.png)
-	$(call picture,atr_top,$(TOP_RESULTS)/3_place.def,$(ATR_ROOT)/runs/atr_top_placed.png)
+	$(call picture,atr_part,$(PART_RESULTS)/3_place.def,$(ATR_ROOT)/runs/$(PRODUCT)_part_placed.png)
+	$(call picture,atr_top,$(TOP_RESULTS)/3_place.def,$(ATR_ROOT)/runs/$(PRODUCT)_top_placed.png)
 
 pictures-routed:
-	$(call picture,atr_part,$(ATR_BUILD)/atr_part/final/atr_part.def,$(ATR_ROOT)/runs/atr_part_routed.png)
-	$(call picture,atr_top,$(ATR_BUILD)/atr_top/final/atr_top.def,$(ATR_ROOT)/runs/atr_top_routed.png)
+	$(call picture,atr_part,$(ATR_BUILD)/atr_part/final/atr_part.def,$(ATR_ROOT)/runs/$(PRODUCT)_part_routed.png)
+	$(call picture,atr_top,$(ATR_BUILD)/atr_top/final/atr_top.def,$(ATR_ROOT)/runs/$(PRODUCT)_top_routed.png)
 
 # CHECKS
 .PHONY: check-floorplan check-routed check-floorplan-cases
+# floorplan_check LEVEL,DEF checks one level of the product against its
+# package and limits.
+floorplan_check = python3 $(ATR_FLOW)/check_floorplan.py --level $(1) --def $(2) \
+	--config $(ATR_FLOW)/$(1)/config.mk --package $(PRODUCT_SRC)/rtl/atr_pkg.sv \
+	--limits $(ATR_ROOT)/signoff/$(subst atr_,$(PRODUCT)_,$(1)).limits.toml \
+	$(if $(filter atr_top,$(1)),--part-lef $(PART_ABSTRACT)/atr_part.lef)
+
 check-floorplan:
-	python3 $(ATR_FLOW)/check_floorplan.py --level atr_part --def $(PART_RESULTS)/3_place.def \
-		--config $(ATR_FLOW)/atr_part/config.mk
-	python3 $(ATR_FLOW)/check_floorplan.py --level atr_top --def $(TOP_RESULTS)/3_place.def \
-		--config $(ATR_FLOW)/atr_top/config.mk --part-lef $(PART_ABSTRACT)/atr_part.lef
+	$(call floorplan_check,atr_part,$(PART_RESULTS)/3_place.def)
+	$(call floorplan_check,atr_top,$(TOP_RESULTS)/3_place.def)
 
 check-routed:
-	python3 $(ATR_FLOW)/check_floorplan.py --level atr_part --def $(ATR_BUILD)/atr_part/final/atr_part.def \
-		--config $(ATR_FLOW)/atr_part/config.mk
-	python3 $(ATR_FLOW)/check_floorplan.py --level atr_top --def $(ATR_BUILD)/atr_top/final/atr_top.def \
-		--config $(ATR_FLOW)/atr_top/config.mk --part-lef $(PART_ABSTRACT)/atr_part.lef
+	$(call floorplan_check,atr_part,$(ATR_BUILD)/atr_part/final/atr_part.def)
+	$(call floorplan_check,atr_top,$(ATR_BUILD)/atr_top/final/atr_top.def)
 
 # The check must refuse a partition whose res_valid pin was moved to the east
 # edge, and a Metal5 wire on a reserved track.

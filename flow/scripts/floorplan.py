@@ -11,7 +11,7 @@ KIT = os.path.join(os.environ.get("PDK_ROOT", "/opt/pdk"), "ihp-sg13g2", "libs.r
 STDCELL_LEF = os.path.join(KIT, "sg13g2_stdcell", "lef", "sg13g2_stdcell.lef")
 SRAM_LEF = os.path.join(KIT, "sg13g2_sram", "lef", "RM_IHPSG13_1P_256x32_c2_bm_bist.lef")
 SRAM_MASTER = "RM_IHPSG13_1P_256x32_c2_bm_bist"
-PKG = os.path.join(os.path.dirname(__file__), "..", "..", "rtl", "atr_pkg.sv")
+PACKAGE = os.path.join(os.path.dirname(__file__), "..", "..", "rtl", "atr_pkg.sv")
 
 # GRID
 SITE_W = 0.48
@@ -28,6 +28,7 @@ PARTS = 4
 
 # MARGINS
 GROWTH = 0.06                  # clock tree and hold repair after placement, over the scan netlist
+HOLD_COLUMNS = "shared"        # one column of hold registers for both SRAM channels
 PART_MARGIN_X = 16 * SITE_W    # partition core to outline
 PART_MARGIN_Y = 2 * ROW_H
 EDGE_MARGIN = 30.0             # partitions to the die edge, room for port buffers
@@ -35,12 +36,13 @@ PART_CHANNEL = 40.0            # plain channel between partitions
 PART_HALO = 10.0
 BAND = 70.0                    # R1, R2 banks, result capture and register bus
 BAND_GAP = 10.0
-SRAM_CHANNEL = 90.0            # pin-facing channel between two SRAM rows
+SRAM_CHANNEL = (90.0, 90.0)    # pin-facing channels A and B between two SRAM rows
 SRAM_BACK_GAP = 10.0           # back-to-back SRAM rows
 SRAM_COLUMN_GAP = 60.0         # vertical routes between channels A and B
 SRAM_WEST_GAP = 60.0           # die edge to the SRAM block, for the same routes
 CAPTURE_DEPTH = 20.0           # strip along an SRAM's pin edge for its capture register
 HOLD_GAP = 30.0                # SRAM block to the column of hold registers
+CHANNEL_HOLD_GAP = 120.0       # the same, with a hold column for each SRAM channel
 HOLD_DENSITY = 0.5
 NORTH_MARGIN = 30.0
 SAMPLE_PINS = (0.12, 0.30)     # span of the partition's north edge under its R2 bank
@@ -77,7 +79,7 @@ def read_lef_macros(path):
 
 
 def read_package(name):
-    text = open(PKG).read()
+    text = open(PACKAGE).read()
     return int(re.search(r"localparam int %s = (\d+);" % name, text).group(1))
 
 
@@ -121,14 +123,33 @@ def cell_budget(netlist, cells):
     }
 
 
-def north_strip_height(sram):
-    block = 4 * sram["h"] + 2 * SRAM_CHANNEL + SRAM_BACK_GAP
+def sram_rows(rows):
+    """Orientation of each SRAM row from the south, and the channel that its pins face.
+
+    Four rows face two channels in pairs, back to back in the middle. With three,
+    the third row faces channel B alone, across from the back of the second.
+    """
+    if rows == 4:
+        return [("MX", 0), ("R0", 0), ("MX", 1), ("R0", 1)]
+    if rows == 3:
+        return [("MX", 0), ("R0", 0), ("R0", 1)]
+    sys.exit("floorplan: %d SRAM rows; the block has three or four" % rows)
+
+
+def sram_block_height(sram, rows):
+    gaps = [SRAM_CHANNEL[channel] if orient == "R0" else SRAM_BACK_GAP
+            for orient, channel in sram_rows(rows)[1:]]
+    return rows * sram["h"] + sum(gaps)
+
+
+def north_strip_height(sram, rows=4):
+    block = sram_block_height(sram, rows)
     return PART_HALO + BAND + BAND_GAP + block + NORTH_MARGIN
 
 
-def partition_outline(core_area, sram):
+def partition_outline(core_area, sram, rows=4):
     """Core height that gives the die its aspect ratio around four partitions."""
-    strip = north_strip_height(sram)
+    strip = north_strip_height(sram, rows)
     fixed_w = 2 * EDGE_MARGIN + (PARTS - 1) * PART_CHANNEL
 
     def outline_width(height):
@@ -190,9 +211,10 @@ def plan_part(args):
     sram = read_lef_macros(SRAM_LEF)[SRAM_MASTER]
     budget = cell_budget(args.netlist, cells)
     core_area = budget["final_area_um2"] / UTILIZATION
-    core_w, core_h = partition_outline(core_area, sram)
+    core_w, core_h = partition_outline(core_area, sram, args.sram_rows)
     width = snap(core_w + 2 * PART_MARGIN_X, PLACE_GRID)
     height = snap(core_h + 2 * PART_MARGIN_Y, PLACE_GRID)
+    options = arrangements(core_area, sram)
     die = (0.0, 0.0, width, height)
     core = (PART_MARGIN_X, PART_MARGIN_Y, PART_MARGIN_X + core_w, PART_MARGIN_Y + core_h)
     chains = read_package("SCAN_CHAINS_PART")
@@ -211,7 +233,36 @@ def plan_part(args):
         "routing_layers": ["Metal1", "Metal4"],
         "supply_pin_layer": "TopMetal1",
     })
+    if args.sram_rows != 4 or HOLD_COLUMNS != "shared":
+        plan.update({"sram_rows": args.sram_rows, "sram_channel_um": list(SRAM_CHANNEL), "band_um": BAND,
+                     "north_margin_um": NORTH_MARGIN,
+                     "sram_column_gap_um": SRAM_COLUMN_GAP, "arrangements": options})
+        for option in options:
+            print("arrangement %(rows)d rows x %(columns)d columns, tables on channels A and B "
+                  "%(tables_a)d and %(tables_b)d: strip %(strip_um).1f um, partition %(part_w).1f x "
+                  "%(part_h).1f um, die %(die_w).1f x %(die_h).1f um, %(die_mm2).3f mm2" % option)
     emit(args.out, plan, die, core, pins, "")
+
+
+def arrangements(core_area, sram):
+    """Die of each SRAM block arrangement, with the partition outline that it gives."""
+    tables = PARTS * read_package("CHANNELS_PER_PART")
+    options = []
+    for rows in (4, 3):
+        columns = math.ceil(tables / rows)
+        core_w, core_h = partition_outline(core_area, sram, rows)
+        part_w = snap(core_w + 2 * PART_MARGIN_X, PLACE_GRID)
+        part_h = snap(core_h + 2 * PART_MARGIN_Y, PLACE_GRID)
+        die_w = snap(2 * EDGE_MARGIN + PARTS * part_w + (PARTS - 1) * PART_CHANNEL, PLACE_GRID)
+        die_h = snap(EDGE_MARGIN + part_h + north_strip_height(sram, rows), PLACE_GRID)
+        faces = [channel for _, channel in sram_rows(rows)]
+        options.append({
+            "rows": rows, "columns": columns,
+            "tables_a": columns * faces.count(0), "tables_b": columns * faces.count(1),
+            "strip_um": north_strip_height(sram, rows), "part_w": part_w, "part_h": part_h,
+            "die_w": die_w, "die_h": die_h, "die_mm2": round(die_w * die_h / 1e6, 3),
+        })
+    return options
 
 
 def plan_top(args):
@@ -231,25 +282,26 @@ def plan_top(args):
     channel = partitions[1]["x"] - (partitions[0]["x"] + part_w)
 
     # SRAM BLOCK
-    # Four rows of tables, as many columns as the table count needs. Rows 1 and
-    # 3 are mirrored so that their pins face up, into channels A and B.
+    # Rows of tables, as many columns as the table count needs. Mirrored rows
+    # have their pins up, into channel A or B above them.
     tables = PARTS * read_package("CHANNELS_PER_PART")
-    columns = math.ceil(tables / 4)
+    rows = sram_rows(args.sram_rows)
+    columns = math.ceil(tables / len(rows))
     band_y = part_y + part_h + PART_HALO
     row_y = [snap(band_y + BAND + BAND_GAP, PLACE_GRID)]
-    row_y.append(snap(row_y[0] + sram["h"] + SRAM_CHANNEL, PLACE_GRID))
-    row_y.append(snap(row_y[1] + sram["h"] + SRAM_BACK_GAP, PLACE_GRID))
-    row_y.append(snap(row_y[2] + sram["h"] + SRAM_CHANNEL, PLACE_GRID))
-    row_orient = ["MX", "R0", "MX", "R0"]
+    for orient, side in rows[1:]:
+        gap = SRAM_CHANNEL[side] if orient == "R0" else SRAM_BACK_GAP
+        row_y.append(snap(row_y[-1] + sram["h"] + gap, PLACE_GRID))
+    row_orient = [orient for orient, _ in rows]
     sram_x0 = snap(SRAM_WEST_GAP, PLACE_GRID)
     srams = []
-    for row in range(4):
+    for row in range(len(rows)):
         for column in range(columns):
             x = snap(sram_x0 + column * (sram["w"] + SRAM_COLUMN_GAP), PLACE_GRID)
             srams.append({"row": row + 1, "column": column, "x": x, "y": row_y[row],
                           "orient": row_orient[row]})
     block_x1 = srams[-1]["x"] + sram["w"]
-    block_y1 = row_y[3] + sram["h"]
+    block_y1 = row_y[-1] + sram["h"]
 
     # HOLD REGISTERS
     # The tables' hold registers stand in one column at the east end of the SRAM
@@ -258,15 +310,36 @@ def plan_top(args):
     scan_flop = cells["sg13g2_sdfrbpq_1"]
     hold_flops = count_matching(args.netlist, r"u_table\.word_\w+\\?\[\d+\\?\]\$_DFF")
     hold_area = hold_flops * (scan_flop["w"] + 2 * SITE_W) * scan_flop["h"] / HOLD_DENSITY
-    hold_x0 = block_x1 + HOLD_GAP
-    hold_bank = [hold_x0, row_y[0], hold_x0 + hold_area / (block_y1 - row_y[0]), block_y1]
+    if HOLD_COLUMNS == "shared":
+        hold_x0 = block_x1 + HOLD_GAP
+        hold_bank = [hold_x0, row_y[0], hold_x0 + hold_area / (block_y1 - row_y[0]), block_y1]
+        hold_columns = []
+        hold_x1 = hold_bank[2]
+    else:
+        # With six or more tables on a channel, one exit for both channels
+        # overflows, so each channel gets a column of its own, level with the
+        # rows whose pins face it.
+        hold_bank = []
+        hold_columns = []
+        hold_x0 = block_x1 + CHANNEL_HOLD_GAP
+        for sram_channel in (0, 1):
+            facing = [index for index, placed in enumerate(srams) if rows[placed["row"] - 1][1] == sram_channel]
+            row_numbers = sorted({srams[index]["row"] - 1 for index in facing})
+            y0 = row_y[row_numbers[0]]
+            if sram_channel == 1 and len(row_numbers) == 1:
+                y0 = row_y[row_numbers[0] - 1] + sram["h"]
+            y1 = row_y[row_numbers[-1]] + sram["h"]
+            column_width = hold_area * len(facing) / len(srams) / (y1 - y0)
+            hold_columns.append({"channel": "AB"[sram_channel], "tables": facing,
+                                 "box": [hold_x0, y0, hold_x0 + column_width, y1]})
+        hold_x1 = max(column["box"][2] for column in hold_columns)
 
     # DIE
     height = snap(block_y1 + NORTH_MARGIN, PLACE_GRID)
     die = (0.0, 0.0, width, height)
     core = (TOP_CORE_MARGIN, TOP_CORE_MARGIN, snap(width - TOP_CORE_MARGIN, SITE_W, False),
             TOP_CORE_MARGIN + snap(height - 2 * TOP_CORE_MARGIN, ROW_H, False))
-    channels = [row_y[1] - (row_y[0] + sram["h"]), row_y[3] - (row_y[2] + sram["h"])]
+    channels = [row_y[1] - (row_y[0] + sram["h"]), row_y[-1] - (row_y[-2] + sram["h"])]
 
     # KEEP-OUT
     side = snap(height / 3, PLACE_GRID)
@@ -278,7 +351,7 @@ def plan_top(args):
     chains_part = read_package("SCAN_CHAINS_PART")
     chains_top = read_package("SCAN_CHAINS_TOP")
     samples = bus("samp_data", 48) + ["samp_valid"]
-    north_x0, north_x1 = hold_bank[2] + 40, keepout[0] - 40
+    north_x0, north_x1 = hold_x1 + 40, keepout[0] - 40
     span = north_x1 - north_x0
     control = ["clk", "rst_n", "rst_axi_n", "axi_phase"]
     errors = bus("err_az", 16) + bus("err_el", 16) + bus("err_quality", 8) + ["err_valid"]
@@ -333,6 +406,8 @@ def plan_top(args):
         "routing_layers": ["Metal1", "Metal5"],
         "supply_pin_layer": "TopMetal2",
     })
+    if hold_columns:
+        plan.update({"sram_rows": len(rows), "hold_columns": hold_columns})
     if width * height > MAX_DIE_UM2:
         print("WARNING: die of %.2f mm2 is over the outline budget of %.1f mm2"
               % (width * height / 1e6, MAX_DIE_UM2 / 1e6))
@@ -390,19 +465,42 @@ def emit(folder, plan, die, core, pins, macros):
         for key in ("r2_banks", "capture_banks"):
             out.write("set ::plan_%s {%s}\n" % (key, " ".join(
                 "{%s}" % " ".join("%.3f" % v for v in bank) for bank in plan.get(key, []))))
+        if plan.get("hold_columns"):
+            out.write("set ::plan_hold_columns {%s}\n" % " ".join(
+                "{{%s} {%s}}" % (" ".join("%.3f" % v for v in column["box"]),
+                                 " ".join(str(t) for t in column["tables"]))
+                for column in plan["hold_columns"]))
     for key in sorted(plan):
         if not isinstance(plan[key], (list, dict)) or key in ("die", "core", "keepout"):
             print("%-32s %s" % (key, plan[key]))
 
 
 def main():
+    global PACKAGE, GROWTH, HOLD_COLUMNS, SRAM_CHANNEL, SRAM_COLUMN_GAP, BAND, NORTH_MARGIN
     parser = argparse.ArgumentParser(
         description="Partition outline and top floorplan from the synthesized netlists")
     parser.add_argument("level", choices=["part", "top"])
     parser.add_argument("--netlist", required=True)
     parser.add_argument("--part-lef", help="abstract of the placed partition")
     parser.add_argument("--out", required=True)
+    parser.add_argument("--package", default=PACKAGE, help="the product's copy of atr_pkg.sv")
+    parser.add_argument("--growth", type=float, default=GROWTH,
+                        help="growth of the partition's cell area over the scan netlist")
+    parser.add_argument("--hold-columns", choices=["shared", "per_channel"], default="shared")
+    parser.add_argument("--sram-rows", type=int, choices=[3, 4], default=4)
+    parser.add_argument("--sram-channel", default=None,
+                        help="height of the pin-facing channels between two SRAM rows, um, as A or A,B")
+    parser.add_argument("--north-margin", type=float, default=NORTH_MARGIN,
+                        help="SRAM block to the north edge, um")
+    parser.add_argument("--sram-column-gap", type=float, default=SRAM_COLUMN_GAP,
+                        help="gap between two SRAM columns, um")
+    parser.add_argument("--band", type=float, default=BAND, help="height of the band, um")
     args = parser.parse_args()
+    PACKAGE, GROWTH, HOLD_COLUMNS = args.package, args.growth, args.hold_columns
+    if args.sram_channel:
+        heights = [float(value) for value in args.sram_channel.split(",")]
+        SRAM_CHANNEL = (heights[0], heights[-1])
+    SRAM_COLUMN_GAP, BAND, NORTH_MARGIN = args.sram_column_gap, args.band, args.north_margin
     if args.level == "part":
         plan_part(args)
     else:

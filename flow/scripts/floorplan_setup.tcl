@@ -68,3 +68,19 @@ if { [llength $::plan_hold_bank] == 4 } {
   set tables "u_backend.u_tables.g_table*.u_table"
   hold_cells $block hold_bank $::plan_hold_bank [list $tables.word_* $tables.u_hold_*]
 }
+
+# With a hold column for each SRAM channel, each holds the registers of the
+# tables that face its channel.
+if { [info exists ::plan_hold_columns] } {
+  set index 0
+  foreach column $::plan_hold_columns {
+    lassign $column box tables
+    set patterns {}
+    foreach table $tables {
+      set name "u_backend.u_tables.g_table\\\[$table\\\].u_table"
+      lappend patterns $name.word_* $name.u_hold_*
+    }
+    hold_cells $block hold_column_$index $box $patterns
+    incr index
+  }
+}

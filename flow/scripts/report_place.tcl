@@ -2,7 +2,7 @@ set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
 read_liberty $platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 if { $::env(LEVEL) == "atr_top" } {
   read_liberty $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_256x32_c2_bm_bist_slow_1p08V_125C.lib
-  read_liberty $::env(ATR_ROOT)/build/flow/atr_part/abstract/atr_part_func_slow.lib
+  read_liberty $::env(ATR_BUILD)/atr_part/abstract/atr_part_func_slow.lib
 }
 set stage [expr { [info exists ::env(STAGE)] ? $::env(STAGE) : "3_place" }]
 read_db $::env(RESULTS_DIR)/$stage.odb

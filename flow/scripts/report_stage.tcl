@@ -1,7 +1,7 @@
 set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
 set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
 set sram RM_IHPSG13_1P_256x32_c2_bm_bist
-set views $::env(ATR_ROOT)/build/flow/atr_part/abstract
+set views $::env(ATR_BUILD)/atr_part/abstract
 set stage $::env(STAGE)
 
 # CORNERS

@@ -7,7 +7,28 @@
 # cells are locked while the stage legalizes the rest around them, and the
 # move is repeated for any that legalization put back. It runs after the tree
 # and again after the repairs of global routing.
-proc clear_supply_straps { } {
+proc free_side { inst x box macros } {
+  set x1 [expr { $x + [$box xMax] - [$box xMin] }]
+  foreach macro $macros {
+    lassign $macro mx0 my0 mx1 my1
+    if { $x < $mx1 && $x1 > $mx0 && [$box yMax] > $my0 && [$box yMin] < $my1 } {
+      return 0
+    }
+  }
+  set group [$inst getGroup]
+  if { $group != "NULL" && [$group getRegion] != "NULL" } {
+    foreach region_box [[$group getRegion] getBoundaries] {
+      if { $x >= [$region_box xMin] && $x1 <= [$region_box xMax] } {
+        return 1
+      }
+    }
+    return 0
+  }
+  return 1
+}
+
+proc clear_supply_straps { taken_name } {
+  upvar $taken_name taken
   set block [ord::get_db_block]
   set rule [$block findNonDefaultRule clock_trunk]
   set units [$block getDbUnitsPerMicron]
@@ -27,8 +48,17 @@ proc clear_supply_straps { } {
       }
     }
   }
+  # Macros with their halo, which a moved cell must stay out of
+  set halo [expr { round(2.5 * $units) }]
+  set macros {}
+  foreach inst [$block getInsts] {
+    if { [[$inst getMaster] isBlock] } {
+      set box [$inst getBBox]
+      lappend macros [list [expr { [$box xMin] - $halo }] [expr { [$box yMin] - $halo }] \
+        [expr { [$box xMax] + $halo }] [expr { [$box yMax] + $halo }]]
+    }
+  }
   set moved {}
-  set taken [dict create]
   foreach net [$block getNets] {
     if { [$net getNonDefaultRule] != $rule } {
       continue
@@ -52,6 +82,16 @@ proc clear_supply_straps { } {
         if { $east - [$box xMin] < [$box xMin] - $west } {
           set step $site
           set x $east
+        }
+        # The nearer side is taken unless it lies in a macro or outside the
+        # cell's region, since the moved cell stays locked.
+        if { ![free_side $inst $x $box $macros] } {
+          set step [expr { -$step }]
+          set x [expr { $x == $west ? $east : $west }]
+          if { ![free_side $inst $x $box $macros] } {
+            puts "Clock trunks: [$inst getName] has no free side of the strap at [expr { $sx0 / double($units) }]."
+            break
+          }
         }
         set x [expr { [$core xMin] + (($x - [$core xMin]) / $site) * $site }]
         if { $x < $sx1 && $x + $width > $sx0 } {
@@ -82,17 +122,31 @@ proc clear_supply_straps { } {
   return $moved
 }
 
+# Legalization can push another tree cell of a dense area under a strap, so a
+# few rounds may be needed. The cells moved in every round stay locked until
+# the last, because at the 12-table top, unlocked after their own round, some
+# went back under a strap in the next. Even so, tree buffers packed in one
+# row of the band above u_part3 pushed one another under a strap one at a time
+# for more than eight rounds.
 proc legalize_clear_of_straps { } {
-  for { set round 1 } { $round <= 4 } { incr round } {
-    set moved [clear_supply_straps]
+  set held {}
+  set taken [dict create]
+  for { set round 1 } { $round <= 20 } { incr round } {
+    set moved [clear_supply_straps taken]
+    lappend held {*}$moved
     detailed_placement
-    foreach inst $moved {
-      $inst setPlacementStatus PLACED
-    }
     puts "Clock trunks: round $round moved [llength $moved] cells clear of supply straps."
+    if { $round > 2 } {
+      foreach inst $moved {
+        puts "  [$inst getName] [[$inst getMaster] getName] at [lmap v [$inst getLocation] { expr { $v / 1000.0 } }]"
+      }
+    }
     if { [llength $moved] == 0 } {
+      foreach inst $held {
+        $inst setPlacementStatus PLACED
+      }
       return
     }
   }
-  utl::error FLW 913 "Tree cells still lie under supply straps after four rounds."
+  utl::error FLW 913 "Tree cells still lie under supply straps after twenty rounds."
 }

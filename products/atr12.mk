@@ -1,0 +1,41 @@
+# ATR-12: 12 carriers with the function of release 1.1. Its sources are the
+# frozen RTL, bench, model and cases with the patches of eco/ applied, and the
+# package values below, in a copy under build/atr12/src.
+PRODUCT_LABEL := 12 carriers
+CHANNELS_PER_PART := 3
+
+# About 3,900 flops a partition and 2,860 at the top, with 10% margin, on
+# chains of at most 1,000 flops.
+SCAN_CHAINS_PART := 5
+SCAN_CHAINS_TOP := 4
+
+# The released partition grew 8.7% from the scan netlist to the routed layout
+# (342,279 to 371,970 um2).
+PART_GROWTH := 0.087
+
+# Each SRAM channel leaves the block into a hold column of its own.
+HOLD_COLUMNS := per_channel
+
+# Patches of the copy, in order: the release 1.1 ECO's RTL, model and bench,
+# then the product's own. The model patch unlocks channels 9 and 10 of the
+# merge mask case in place of 10 and 11, so that the mask's top bit acts on a
+# locked channel. The bench patch pauses the STATUS reads after a merged error
+# ahead of a write at the period boundary, which 12 channels' reads otherwise
+# delayed, and checks that every channel's STATUS is read.
+PRODUCT_PATCHES := eco/merge_mask_rtl.patch eco/merge_mask_model.patch eco/merge_mask_tb.patch \
+	products/atr12_model.patch products/atr12_bench.patch
+
+# The router's threads, so that CI runs both products' flows side by side.
+PRODUCT_THREADS := 7
+
+# Four rows of three tables keep six tables on each channel. Three rows of four
+# give a smaller die but put eight tables on channel A.
+SRAM_ROWS := 4
+
+# With the 1.x channel, band and column gap, the first global route of the
+# 12-table top overflowed at both channel exits, in the gap between the second
+# and third SRAM columns and in the band below the block (runs/atr12.rst).
+SRAM_CHANNEL := 115,95
+BAND := 110
+NORTH_MARGIN := 10
+SRAM_COLUMN_GAP := 90
