@@ -153,7 +153,15 @@ def main():
     if len(instances) != parts:
         fail("found %d partitions with mixer operand registers, expected %d" % (len(instances), parts))
 
+    # A channel beyond the package's count would go unchecked.
     failed = 0
+    for inst in instances:
+        extra = sorted({chan for name, chan, _ in targets if name == inst} - set(range(per_part)))
+        if extra:
+            print("FAIL %s: mixer operand registers of channel %s, and the package has %d channels a partition" % (
+                inst, ", ".join(str(chan) for chan in extra), per_part))
+            failed += 1
+
     for source in SOURCES:
         if source not in modules["atr_top"]["directions"]:
             fail("missing input: atr_top has no port %s" % source)

@@ -187,12 +187,18 @@ def main():
     parser.add_argument("--netlist", action="append", required=True, help="the level's netlist, then the partition's")
     parser.add_argument("--top", required=True)
     parser.add_argument("--model", action="append", default=[], help="cell and macro models")
+    parser.add_argument("--package", required=True, help="the product's package, with the chain counts")
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
 
-    for path in args.netlist + args.model:
+    for path in args.netlist + args.model + [args.package]:
         if not os.path.isfile(path):
             fail("missing input: %s" % path)
+    package = {name: int(value) for name, value in
+               re.findall(r"localparam int (\w+) = (\d+);", open(args.package).read())}
+    if any(name not in package for name in ("PARTS", "SCAN_CHAINS_PART", "SCAN_CHAINS_TOP")):
+        fail("cannot read PARTS and the chain counts from %s" % args.package)
+    part_chains = package["PARTS"] * package["SCAN_CHAINS_PART"]
     if not os.environ.get("SIM_COMMAND"):
         fail("missing input: no simulator command (SIM_COMMAND)")
     modules = {}
@@ -210,16 +216,33 @@ def main():
     if span is None or "scan_out" not in top["directions"]:
         fail("%s has no scan_in or scan_out bus" % args.top)
 
+    chains = span[0] - span[1] + 1
+    expected = package["SCAN_CHAINS_PART"] if args.top == "atr_part" else part_chains + package["SCAN_CHAINS_TOP"]
+    if chains != expected:
+        fail("%s has %d chains for the %d of the package" % (args.top, chains, expected))
+
     # CHAIN LENGTHS
+    # At the top, the first chains run through the partitions in order, each
+    # partition's own chains staying inside it, and the rest through the top.
     loads, drives = loads_of(modules, args.top, "atr_part")
     lengths, inversions, broken = [], [], 0
-    for chain in range(span[0] - span[1] + 1):
+    for chain in range(chains):
         flops, inverted, error = trace(chain, loads, drives)
+        if args.top == "atr_top" and chain < part_chains:
+            owner = "u_part%d" % (chain // package["SCAN_CHAINS_PART"])
+            outside = [flop for flop in flops if not flop.startswith(owner + "/")]
+        else:
+            owner = args.top
+            outside = [flop for flop in flops if re.match(r"u_part\d+/", flop)]
         if error:
             print("FAIL chain %d %s after %d flops" % (chain, error, len(flops)))
             broken += 1
         elif len(flops) > MAX_CHAIN:
             print("FAIL chain %d holds %d flops" % (chain, len(flops)))
+            broken += 1
+        elif outside:
+            print("FAIL chain %d holds %d flops outside %s, such as %s" % (
+                chain, len(outside), owner, outside[0]))
             broken += 1
         lengths.append(len(flops))
         inversions.append(inverted)

@@ -1,8 +1,28 @@
-source [file join [file dirname [info script]] link_flat.tcl]
-
 set insertion_limit 5.1
 set part_skew_limit 0.6
 set block_skew_limit 0.8
+
+# PRODUCT COUNTS
+# Every partition and every table SRAM must show, so their counts come from
+# the product's package.
+if { ![info exists ::env(PACKAGE)] || ![file isfile $::env(PACKAGE)] } {
+  puts "FAIL missing input: the package (PACKAGE)"
+  exit 1
+}
+set package [dict create]
+set stream [open $::env(PACKAGE)]
+foreach {-> name value} [regexp -all -inline {localparam int (\w+) = (\d+);} [read $stream]] {
+  dict set package $name $value
+}
+close $stream
+if { ![dict exists $package PARTS] || ![dict exists $package CHANNELS_PER_PART] } {
+  puts "FAIL cannot read PARTS and CHANNELS_PER_PART from $::env(PACKAGE)"
+  exit 1
+}
+set parts [dict get $package PARTS]
+set tables [expr { $parts * [dict get $package CHANNELS_PER_PART] }]
+
+source [file join [file dirname [info script]] link_flat.tcl]
 
 # CLOCK ARRIVALS
 # The late rising arrival at every register's clock pin, from the clk port,
@@ -59,10 +79,16 @@ if { [llength $everything] == 0 } {
   }
   puts [format "%s block: %d clock pins with the SRAMs, skew %.3f ns, earliest %s, latest %s" $verdict \
     [llength $sorted] $skew [lindex $sorted 0 1] [lindex $sorted end 1]]
-  if { ![dict exists $arrivals sram] } {
-    puts "FAIL no SRAM clock pin found"
-    incr failed
-  }
+}
+set sram_pins [expr { [dict exists $arrivals sram] ? [llength [dict get $arrivals sram]] : 0 }]
+if { $sram_pins != $tables } {
+  puts "FAIL sram: $sram_pins clock pins for the $tables tables of the package"
+  incr failed
+}
+set part_groups [llength [lsearch -all -glob [dict keys $arrivals] u_part*]]
+if { $part_groups != $parts } {
+  puts "FAIL partitions: clock pins in $part_groups partitions for the $parts of the package"
+  incr failed
 }
 if { !$parasitics } {
   puts "FAIL timed with ideal wires, without parasitics"

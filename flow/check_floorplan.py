@@ -23,7 +23,6 @@ MAX_CHAIN = 1000
 RESERVED_PITCH = 1.68
 RESERVED_CLEAR = 0.1 + 0.21    # half a minimum Metal5 wire and its spacing
 LAYERS = {"atr_part": ("Metal2", "Metal4"), "atr_top": ("Metal2", "Metal5")}
-LEVEL_LIMITS = {"atr_part": "atr_part.limits.toml", "atr_top": "atr_top.limits.toml"}
 ROUTING_ORDER = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5", "TopMetal1", "TopMetal2"]
 NOT_CELLS = ("sg13g2_fill", "sg13g2_decap")
 SITE_W = 0.48
@@ -272,9 +271,10 @@ def check_macros(level, design, macros, package, out):
         if parts or srams:
             out.fail("the partition holds macros")
         return
-    channels = 4 * package["CHANNELS_PER_PART"]
-    if len(parts) != 4 or len(srams) != channels:
-        out.fail("found %d partitions and %d SRAMs, expected 4 and %d" % (len(parts), len(srams), channels))
+    tables = package["PARTS"] * package["CHANNELS_PER_PART"]
+    if len(parts) != package["PARTS"] or len(srams) != tables:
+        out.fail("found %d partitions and %d SRAMs, expected %d and %d" % (
+            len(parts), len(srams), package["PARTS"], tables))
     part_w, part_h = macros["atr_part"]
     for name in (n for _, n in parts):
         if design["components"][name]["orient"] != "N":
@@ -356,13 +356,13 @@ def check_reserved(design, out):
         out.fail("%d more Metal5 shapes on reserved tracks" % (hits - 5))
 
 
-def check_layers(level, design, config, out):
+def check_layers(level, design, config, limits_file, out):
     out.start("layers")
     low, high = LAYERS[level]
     if config.get("MIN_ROUTING_LAYER") != low or config.get("MAX_ROUTING_LAYER") != high:
         out.fail("routing layers %s to %s in the flow, %s to %s wanted" % (
             config.get("MIN_ROUTING_LAYER"), config.get("MAX_ROUTING_LAYER"), low, high))
-    limits = open(os.path.join(ROOT, "signoff", LEVEL_LIMITS[level])).read()
+    limits = open(limits_file).read()
     top = re.search(r'top_layer = "(\S+)"', limits)
     if not top or top.group(1) != high:
         out.fail("the limits' top_layer is not %s" % high)
@@ -403,7 +403,7 @@ def driven(term, design, loads):
 
 def check_scan(level, design, macros, package, out):
     out.start("scan")
-    chains_part, chains_top = package["SCAN_CHAINS_PART"], package["SCAN_CHAINS_TOP"]
+    parts, chains_part, chains_top = package["PARTS"], package["SCAN_CHAINS_PART"], package["SCAN_CHAINS_TOP"]
     loads = {}
     for net, terms in design["nets"].items():
         for inst, pin in terms:
@@ -412,7 +412,7 @@ def check_scan(level, design, macros, package, out):
     if not scan_flops:
         out.fail("no scan flops")
         return
-    first = 0 if level == "atr_part" else 4 * chains_part
+    first = 0 if level == "atr_part" else parts * chains_part
     count = chains_part if level == "atr_part" else chains_top
     seen = set()
     for chain in range(first, first + count):
@@ -439,7 +439,7 @@ def check_scan(level, design, macros, package, out):
         out.fail("%d scan flops are on no chain, such as %s" % (len(unchained), sorted(unchained)[0]))
     if level == "atr_top":
         part_w = macros["atr_part"][0]
-        for part in range(4):
+        for part in range(parts):
             placed = design["components"].get("u_part%d" % part)
             for bit in range(chains_part):
                 port = part * chains_part + bit
@@ -464,8 +464,8 @@ def read_config(path):
     return config
 
 
-def read_package():
-    text = open(os.path.join(ROOT, "rtl", "atr_pkg.sv")).read()
+def read_package(path):
+    text = open(path).read()
     return {name: int(value) for name, value in re.findall(r"localparam int (\w+) = (\d+);", text)}
 
 
@@ -475,18 +475,27 @@ def main():
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--config", required=True)
     parser.add_argument("--part-lef", default=os.path.join(ROOT, "build", "flow", "atr_part", "abstract", "atr_part.lef"))
+    parser.add_argument("--package", default=os.path.join(ROOT, "rtl", "atr_pkg.sv"),
+                        help="the product's package, which gives the counts of partitions, SRAMs and chains")
+    parser.add_argument("--limits", help="the level's sign-off limits, by default signoff/LEVEL.limits.toml")
     parser.add_argument("--only", nargs="*", help="groups to run: outline pins macros keepout reserved layers scan")
     args = parser.parse_args()
 
+    limits = args.limits or os.path.join(ROOT, "signoff", "%s.limits.toml" % args.level)
     lefs = LEFS + ([args.part_lef] if args.level == "atr_top" else [])
-    for path in lefs + [args.def_file, args.config]:
+    for path in lefs + [args.def_file, args.config, args.package, limits]:
         if not os.path.exists(path):
             print("FAIL input: %s is missing" % path)
             return 1
+    package = read_package(args.package)
+    missing = [name for name in ("PARTS", "CHANNELS_PER_PART", "SCAN_CHAINS_PART", "SCAN_CHAINS_TOP")
+               if name not in package]
+    if missing:
+        print("FAIL input: %s sets no %s" % (args.package, ", ".join(missing)))
+        return 1
     macros, vias = read_lef(lefs)
     design = read_def(args.def_file, vias)
     config = read_config(args.config)
-    package = read_package()
     groups = args.only or ["outline", "pins", "macros", "keepout", "reserved", "layers", "scan"]
 
     out = Failures()
@@ -502,7 +511,7 @@ def main():
         elif group == "reserved":
             check_reserved(design, out)
         elif group == "layers":
-            check_layers(args.level, design, config, out)
+            check_layers(args.level, design, config, limits, out)
         elif group == "scan":
             check_scan(args.level, design, macros, package, out)
         else:
