@@ -68,7 +68,7 @@ whose layout the run rebuilt identically.
 | flat timing, shift mode | slack >= 0 | hold +0.080 ns | `checks/flat.tcl` |
 | throughput | 2 cycles per sample pair | 2.0 | bench `workload` |
 | end of period to merged error | <= 80 cycles | 40 | bench `workload` |
-| ECO: cells added, removed, start cells moved, nets rerouted | goals 250, 80, 0, 700 | 216, 73, 0, 492 | sign-off `frozen`, `goals` |
+| ECO: cells added, removed, start cells moved, nets rerouted | goals 240, 80, 0, 550 | 216, 73, 0, 492 | sign-off `frozen`, `goals` |
 | sample port to every mixer | equal, <= 5 cycles | 4 for all 8 channels | `checks/latency.py` |
 | insertion delay | <= 5.1 ns | 3.438 and 3.437 ns | `checks/skew.tcl` |
 | skew in a partition, across the block | <= 0.6 ns, <= 0.8 ns | 0.106 ns, 0.683 ns over every clock pin, the SRAMs' included (both tops) | `checks/skew.tcl` |
