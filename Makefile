@@ -83,7 +83,7 @@ $(PRODUCT_BUILD)/design.json: $(PRODUCT_BUILD)/sources.sha256
 		&& rm $(PRODUCT_BUILD)/atr_part.json.next || mv $(PRODUCT_BUILD)/atr_part.json.next $(PRODUCT_BUILD)/atr_part.json
 	python3 $(CURDIR)/flow/eco/patched_design.py $(PRODUCT_SRC)/design.json --root $(CURDIR) \
 		--copied $(PRODUCT_COPIED) > $@.next
-	cmp -s $@.next $@ && rm $@.next || mv $@.next $@
+	cmp -s $@.next $@ && { rm $@.next; touch $@; } || mv $@.next $@
 
 # The default product's package must hold its product file's values.
 product-package-check:
@@ -207,6 +207,7 @@ check-product: check-function check-flow $(if $(PRODUCT_PATCHES),,check-eco) che
 	$(MAKE) equiv-part-layout LAYOUT_PART_NETLIST=$(PRODUCT_BUILD)/flow/atr_part/final/atr_part.v
 	$(MAKE) equiv-top-layout LAYOUT_TOP_NETLIST=$(PRODUCT_BUILD)/flow/atr_top/final/atr_top.v
 	$(if $(PRODUCT_PATCHES),,$(MAKE) equiv-top-eco)
+	$(if $(filter per_channel,$(HOLD_COLUMNS)),$(MAKE) -f flow/flow.mk exit-usage)
 
 check-function: $(PRODUCT_INPUTS)
 	$(SIGNOFF) run $(SIGNOFF_TOP) --only lock,design,bench,coverage,mutants --out $(CI_OUT)_top_function

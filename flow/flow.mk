@@ -37,7 +37,7 @@ router-check:
 orfs_step = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(ATR_FLOW)/$(1)/config.mk WORK_HOME=$(ATR_BUILD)/$(1) \
 	OPENROAD_EXE=$(OPENROAD_EXE) ATR_ROOT=$(ATR_ROOT) ATR_FLOW=$(ATR_FLOW) ATR_BUILD=$(ATR_BUILD) \
-	$(if $(PRODUCT_THREADS),NUM_CORES=$(PRODUCT_THREADS)) $(3)
+	$(if $(PRODUCT_THREADS),NUM_CORES=$(PRODUCT_THREADS)) $(if $(STRAP_HOLD_MOVED),STRAP_HOLD_MOVED=1) $(3)
 
 router_session = TMPDIR=/tmp RESULTS_DIR=$(2) PLAN_DIR=$(ATR_BUILD)/$(1)/plan LEVEL=$(1) \
 	ATR_ROOT=$(ATR_ROOT) ATR_BUILD=$(ATR_BUILD) $(OPENROAD_EXE) -no_init -threads $(or $(PRODUCT_THREADS),8) -exit
@@ -295,6 +295,13 @@ ir-top: router-check
 picture = TMPDIR=/tmp QT_QPA_PLATFORM=offscreen LEVEL=$(1) DEF=$(2) IMAGE=$(3) UM_PER_PIXEL=3 \
 	PART_LEF=$(PART_ABSTRACT)/atr_part.lef $(PICTURE_TOOL) -no_init -threads 8 -exit $(SCRIPTS)/picture.tcl
 
+# The top's floorplan with the gcells that its global route left over
+# capacity, from the route's last congestion report.
+.PHONY: congestion-map
+congestion-map:
+	python3 $(SCRIPTS)/congestion_map.py --plan $(TOP_PLAN) --congestion $(TOP_CONGESTION) \
+		--out $(ATR_ROOT)/runs/$(PRODUCT)_top_congestion.png
+
 .PHONY: pictures pictures-routed
 pictures:
 	$(call picture,atr_part,$(PART_RESULTS)/3_place.def,$(ATR_ROOT)/runs/$(PRODUCT)_part_placed.png)
@@ -320,6 +327,29 @@ check-floorplan:
 check-routed:
 	$(call floorplan_check,atr_part,$(ATR_BUILD)/atr_part/final/atr_part.def)
 	$(call floorplan_check,atr_top,$(ATR_BUILD)/atr_top/final/atr_top.def)
+
+# SRAM CHANNEL EXITS
+# With a hold column for each SRAM channel, the tracks that the routed top uses
+# where each channel leaves the block, and every gcell there that the global
+# route left over capacity, which fails. The check must refuse a report with
+# one such gcell.
+EXIT_LEFS := $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef \
+	$(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef \
+	$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_1P_256x32_c2_bm_bist.lef \
+	$(PART_ABSTRACT)/atr_part.lef
+TOP_CONGESTION := $(ATR_BUILD)/atr_top/reports/ihp-sg13g2/atr_top/base/congestion.rpt
+exit_usage = TMPDIR=/tmp openroad -python -no_splash -exit $(SCRIPTS)/exit_usage.py --plan $(TOP_PLAN) \
+	--def $(ATR_BUILD)/atr_top/final/atr_top.def $(addprefix --lef ,$(EXIT_LEFS)) --congestion $(1)
+
+.PHONY: exit-usage
+exit-usage:
+	$(call exit_usage,$(TOP_CONGESTION)) > $(ATR_BUILD)/atr_top/exit_usage.log 2>&1 \
+		|| { grep -v '^\[' $(ATR_BUILD)/atr_top/exit_usage.log; exit 1; }
+	grep -v '^\[' $(ATR_BUILD)/atr_top/exit_usage.log
+	python3 $(ATR_ROOT)/tests/cases/check_exits/overflow_at_exit.py $(TOP_PLAN) > $(ATR_BUILD)/atr_top/exit_bad.rpt
+	! $(call exit_usage,$(ATR_BUILD)/atr_top/exit_bad.rpt) > $(ATR_BUILD)/atr_top/exit_bad.log 2>&1
+	grep -q '^EXITS FAIL' $(ATR_BUILD)/atr_top/exit_bad.log
+	@echo "the exit check refused a gcell over capacity at channel A's exit"
 
 # The check must refuse a partition whose res_valid pin was moved to the east
 # edge, and a Metal5 wire on a reserved track.

@@ -4,7 +4,7 @@
 PRODUCT_LABEL := 12 carriers
 CHANNELS_PER_PART := 3
 
-# About 3,900 flops a partition and 2,860 at the top, with 10% margin, on
+# 3,908 flops a partition and 2,920 at the top at synthesis, with 10% margin, on
 # chains of at most 1,000 flops.
 SCAN_CHAINS_PART := 5
 SCAN_CHAINS_TOP := 4
@@ -32,10 +32,17 @@ PRODUCT_THREADS := 7
 # give a smaller die but put eight tables on channel A.
 SRAM_ROWS := 4
 
-# With the 1.x channel, band and column gap, the first global route of the
-# 12-table top overflowed at both channel exits, in the gap between the second
-# and third SRAM columns and in the band below the block (runs/atr12.rst).
-SRAM_CHANNEL := 115,95
-BAND := 110
+# With the 1.x channel (90 um), band (70 um) and column gap (60 um), the first
+# global route of the 12-table top overflowed by 639 tracks, at both channel
+# exits, between the second and third SRAM columns and in the band below the
+# block. Channel A carries more than B, and the band every bus from u_part0
+# and u_part1 to the back end, since Metal5 over a partition is cut by its
+# supply columns (runs/atr12.rst).
+SRAM_CHANNEL := 115,105
+BAND := 100
 NORTH_MARGIN := 10
 SRAM_COLUMN_GAP := 90
+
+# The tree cells moved clear of supply straps stay locked until the last round
+# (flow/scripts/strap_clearance.tcl).
+STRAP_HOLD_MOVED := 1

@@ -42,6 +42,7 @@ SRAM_COLUMN_GAP = 60.0         # vertical routes between channels A and B
 SRAM_WEST_GAP = 60.0           # die edge to the SRAM block, for the same routes
 CAPTURE_DEPTH = 20.0           # strip along an SRAM's pin edge for its capture register
 HOLD_GAP = 30.0                # SRAM block to the column of hold registers
+GCELL = 15 * SITE_W            # the global route's gcell
 CHANNEL_HOLD_GAP = 120.0       # the same, with a hold column for each SRAM channel
 HOLD_DENSITY = 0.5
 NORTH_MARGIN = 30.0
@@ -302,6 +303,17 @@ def plan_top(args):
                           "orient": row_orient[row]})
     block_x1 = srams[-1]["x"] + sram["w"]
     block_y1 = row_y[-1] + sram["h"]
+    if HOLD_COLUMNS != "shared":
+        # The channels leave the block at its east edge, which is moved onto a
+        # gcell boundary. The global route gave the gcell that the macros
+        # covered in part 19 to 21 tracks, and it overflowed there.
+        shift = 0.0
+        while min(math.fmod(block_x1 + shift, GCELL), GCELL - math.fmod(block_x1 + shift, GCELL)) > 0.01:
+            shift = round(shift + PLACE_GRID, 3)
+        for placed in srams:
+            placed["x"] = round(placed["x"] + shift, 3)
+        block_x1 = round(block_x1 + shift, 3)
+        sram_x0 = round(sram_x0 + shift, 3)
 
     # HOLD REGISTERS
     # The tables' hold registers stand in one column at the east end of the SRAM
@@ -407,7 +419,7 @@ def plan_top(args):
         "supply_pin_layer": "TopMetal2",
     })
     if hold_columns:
-        plan.update({"sram_rows": len(rows), "hold_columns": hold_columns})
+        plan.update({"sram_rows": len(rows), "hold_columns": hold_columns, "sram_inputs_at_pins": 1})
     if width * height > MAX_DIE_UM2:
         print("WARNING: die of %.2f mm2 is over the outline budget of %.1f mm2"
               % (width * height / 1e6, MAX_DIE_UM2 / 1e6))
@@ -465,6 +477,8 @@ def emit(folder, plan, die, core, pins, macros):
         for key in ("r2_banks", "capture_banks"):
             out.write("set ::plan_%s {%s}\n" % (key, " ".join(
                 "{%s}" % " ".join("%.3f" % v for v in bank) for bank in plan.get(key, []))))
+        if plan.get("sram_inputs_at_pins"):
+            out.write("set ::plan_sram_inputs_at_pins 1\n")
         if plan.get("hold_columns"):
             out.write("set ::plan_hold_columns {%s}\n" % " ".join(
                 "{{%s} {%s}}" % (" ".join("%.3f" % v for v in column["box"]),

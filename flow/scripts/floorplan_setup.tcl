@@ -57,10 +57,17 @@ foreach bank $::plan_r2_banks {
 
 # Each table's capture register and its clock gate sit along its SRAM's pin
 # edge, since the read leaves only about 0.5 ns of the period for the wire.
+# With a hold column for each SRAM channel, the registers that drive an
+# SRAM's pins sit in its strip too. Placed freely, those of channel B's tables
+# went to channel A's exit, which then overflowed with their wires.
 set index 0
 foreach bank $::plan_capture_banks {
   set table "u_backend.u_tables.g_table\\\[$index\\\].u_table"
-  hold_cells $block capture_$index $bank [list $table.capture* $table.u_capture_cg.*]
+  set patterns [list $table.capture* $table.u_capture_cg.*]
+  if { [info exists ::plan_sram_inputs_at_pins] } {
+    lappend patterns $table.addr_q* $table.men_q* $table.wen_q* $table.ren_q*
+  }
+  hold_cells $block capture_$index $bank $patterns
   incr index
 }
 

@@ -21,20 +21,62 @@ proc via_layer { box } {
 
 # LONG STACKS
 # The grid generator joins each Metal4 strap to the TopMetal1 stripe above it
-# along its whole length, with Metal5 over the reserved tracks. Those stacks go.
+# along its whole length, with Metal5 over the reserved tracks. Those stacks go,
+# and so does a short one within spacing of a reserved track, as on a strap
+# that runs only 2 um between an SRAM and the core's edge. The stacks placed
+# below serve both.
+set reserved_room [expr { [$metal5 getWidth] / 2 + [$metal5 getSpacing] }]
+proc near_reserved { box layer pitch room } {
+  foreach shape [$box getViaBoxes] {
+    if { [$shape getTechLayer] != $layer } {
+      continue
+    }
+    set k [expr { round(([$shape yMin] + [$shape yMax]) / 2.0 / $pitch) }]
+    for { set track [expr { max(1, $k - 2) }] } { $track <= $k + 2 } { incr track } {
+      set y [expr { $track * $pitch }]
+      if { [$shape yMin] < $y + $room && [$shape yMax] > $y - $room } {
+        return 1
+      }
+    }
+  }
+  return 0
+}
+
 set removed 0
+set stubs 0
 foreach name {VDD VSS} {
   foreach swire [[$block findNet $name] getSWires] {
+    set short {}
     foreach box [$swire getWires] {
-      if { [$box isVia] && [via_layer $box] in [list $metal4 $metal5]
-           && [$box yMax] - [$box yMin] > 5 * $units } {
+      if { ![$box isVia] || [via_layer $box] ni [list $metal4 $metal5] } {
+        continue
+      }
+      if { [$box yMax] - [$box yMin] > 5 * $units } {
+        odb::dbSBox_destroy $box
+        incr removed
+      } elseif { [near_reserved $box $metal5 $pitch $reserved_room] } {
+        lappend short [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
         odb::dbSBox_destroy $box
         incr removed
       }
     }
+    # A strap piece that short reaches no row, and goes with its stack.
+    foreach box [$swire getWires] {
+      if { [$box isVia] || [$box getTechLayer] != $metal4 || [$box yMax] - [$box yMin] > 5 * $units } {
+        continue
+      }
+      foreach stack $short {
+        lassign $stack x0 y0 x1 y1
+        if { [$box xMin] < $x1 && [$box xMax] > $x0 && [$box yMin] < $y1 && [$box yMax] > $y0 } {
+          odb::dbSBox_destroy $box
+          incr stubs
+          break
+        }
+      }
+    }
   }
 }
-puts "Removed $removed long Metal4 to TopMetal1 stacks."
+puts "Removed $removed long Metal4 to TopMetal1 stacks, and $stubs Metal4 stubs with a short stack by a reserved track."
 
 # Metal4 and Metal5 wider than 1.4 um need two cuts or more in one via, so
 # each row of Via4 cuts is a single via of the block.

@@ -7,8 +7,14 @@
 # cells are locked while the stage legalizes the rest around them, and the
 # move is repeated for any that legalization put back. It runs after the tree
 # and again after the repairs of global routing.
-proc free_side { inst x box macros } {
+proc free_side { inst x box macros straps } {
   set x1 [expr { $x + [$box xMax] - [$box xMin] }]
+  foreach strap $straps {
+    lassign $strap sx0 sy0 sx1 sy1
+    if { $x < $sx1 && $x1 > $sx0 && [$box yMax] > $sy0 && [$box yMin] < $sy1 } {
+      return 0
+    }
+  }
   foreach macro $macros {
     lassign $macro mx0 my0 mx1 my1
     if { $x < $mx1 && $x1 > $mx0 && [$box yMax] > $my0 && [$box yMin] < $my1 } {
@@ -27,7 +33,7 @@ proc free_side { inst x box macros } {
   return 1
 }
 
-proc clear_supply_straps { taken_name } {
+proc clear_supply_straps { taken_name hold } {
   upvar $taken_name taken
   set block [ord::get_db_block]
   set rule [$block findNonDefaultRule clock_trunk]
@@ -83,12 +89,12 @@ proc clear_supply_straps { taken_name } {
           set step $site
           set x $east
         }
-        # The nearer side is taken unless it lies in a macro or outside the
-        # cell's region, since the moved cell stays locked.
-        if { ![free_side $inst $x $box $macros] } {
+        # The nearer side is taken unless it lies under another strap, in a
+        # macro or outside the cell's region, since a held cell stays locked.
+        if { $hold && ![free_side $inst $x $box $macros $straps] } {
           set step [expr { -$step }]
           set x [expr { $x == $west ? $east : $west }]
-          if { ![free_side $inst $x $box $macros] } {
+          if { ![free_side $inst $x $box $macros $straps] } {
             puts "Clock trunks: [$inst getName] has no free side of the strap at [expr { $sx0 / double($units) }]."
             break
           }
@@ -123,18 +129,29 @@ proc clear_supply_straps { taken_name } {
 }
 
 # Legalization can push another tree cell of a dense area under a strap, so a
-# few rounds may be needed. The cells moved in every round stay locked until
-# the last, because at the 12-table top, unlocked after their own round, some
-# went back under a strap in the next. Even so, tree buffers packed in one
-# row of the band above u_part3 pushed one another under a strap one at a time
-# for more than eight rounds.
+# few rounds may be needed. The released layouts unlock each round's cells
+# after it. With STRAP_HOLD_MOVED set, the cells moved in every round stay
+# locked until the last one, and none is moved into a macro or out of its
+# region, because at the 12-table top cells unlocked after their round went
+# back under a strap in the next, and tree buffers packed in one row of the
+# band above u_part3 pushed one another under a strap one at a time for nine
+# rounds.
 proc legalize_clear_of_straps { } {
+  set hold [expr { [info exists ::env(STRAP_HOLD_MOVED)] && $::env(STRAP_HOLD_MOVED) }]
   set held {}
   set taken [dict create]
   for { set round 1 } { $round <= 20 } { incr round } {
-    set moved [clear_supply_straps taken]
+    if { !$hold } {
+      set taken [dict create]
+    }
+    set moved [clear_supply_straps taken $hold]
     lappend held {*}$moved
     detailed_placement
+    if { !$hold } {
+      foreach inst $moved {
+        $inst setPlacementStatus PLACED
+      }
+    }
     puts "Clock trunks: round $round moved [llength $moved] cells clear of supply straps."
     if { $round > 2 } {
       foreach inst $moved {
