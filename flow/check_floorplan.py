@@ -199,7 +199,7 @@ def covers(outer, inner, slack=0.005):
 
 
 # CHECKS
-def check_outline(level, design, macros, out):
+def check_outline(level, design, macros, out, placed=False):
     out.start("outline")
     x0, y0, x1, y1 = design["die"]
     area = (x1 - x0) * (y1 - y0) / 1e6
@@ -224,7 +224,10 @@ def check_outline(level, design, macros, out):
         return
     utilization = 100 * cells / core
     out.note("cells %.0f um2 over a core of %.0f um2: %.1f%%" % (cells, core, utilization))
-    if not UTILIZATION[0] <= utilization <= UTILIZATION[1]:
+    # Utilization is judged on the routed layout, after the tree and repair.
+    if placed:
+        out.note("placed layout: the utilization limit applies to the routed one")
+    elif not UTILIZATION[0] <= utilization <= UTILIZATION[1]:
         out.fail("utilization %.1f%% is outside %.0f to %.0f%%" % (utilization, *UTILIZATION))
 
 
@@ -478,6 +481,8 @@ def main():
     parser.add_argument("--package", default=os.path.join(ROOT, "rtl", "atr_pkg.sv"),
                         help="the product's package, which gives the counts of partitions, SRAMs and chains")
     parser.add_argument("--limits", help="the level's sign-off limits, by default signoff/LEVEL.limits.toml")
+    parser.add_argument("--placed", action="store_true",
+                        help="a placed layout, whose utilization is reported but not judged")
     parser.add_argument("--only", nargs="*", help="groups to run: outline pins macros keepout reserved layers scan")
     args = parser.parse_args()
 
@@ -501,7 +506,7 @@ def main():
     out = Failures()
     for group in groups:
         if group == "outline":
-            check_outline(args.level, design, macros, out)
+            check_outline(args.level, design, macros, out, args.placed)
         elif group == "pins":
             check_pins(args.level, design, out)
         elif group == "macros":

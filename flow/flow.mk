@@ -37,7 +37,8 @@ router-check:
 orfs_step = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(ATR_FLOW)/$(1)/config.mk WORK_HOME=$(ATR_BUILD)/$(1) \
 	OPENROAD_EXE=$(OPENROAD_EXE) ATR_ROOT=$(ATR_ROOT) ATR_FLOW=$(ATR_FLOW) ATR_BUILD=$(ATR_BUILD) \
-	$(if $(PRODUCT_THREADS),NUM_CORES=$(PRODUCT_THREADS)) $(if $(STRAP_HOLD_MOVED),STRAP_HOLD_MOVED=1) $(3)
+	$(if $(PRODUCT_THREADS),NUM_CORES=$(PRODUCT_THREADS)) $(if $(STRAP_HOLD_MOVED),STRAP_HOLD_MOVED=1) \
+	$(if $(and $(TOP_SLEW_MARGIN),$(filter atr_top,$(1))),SLEW_MARGIN=$(TOP_SLEW_MARGIN)) $(3)
 
 router_session = TMPDIR=/tmp RESULTS_DIR=$(2) PLAN_DIR=$(ATR_BUILD)/$(1)/plan LEVEL=$(1) \
 	ATR_ROOT=$(ATR_ROOT) ATR_BUILD=$(ATR_BUILD) $(OPENROAD_EXE) -no_init -threads $(or $(PRODUCT_THREADS),8) -exit
@@ -55,6 +56,10 @@ CTS_SCRIPTS := padding.tcl post_cts.tcl clock_trunks.tcl strap_clearance.tcl
 ROUTE_SCRIPTS := pre_global_route.tcl post_global_route.tcl strap_clearance.tcl fastroute.tcl padding.tcl trunk_nets.tcl \
 	route_trunks.tcl
 
+# A product other than the default sets flow variables in its file, which
+# placement and the stages after it read.
+PRODUCT_STAMP_FILES := $(if $(PRODUCT_PATCHES),$(ATR_ROOT)/products/$(PRODUCT).mk)
+
 # level_stages LEVEL,RESULTS,FLOORPLAN_SECTIONS,EXTRA_FLOORPLAN_FILES,EXTRA_CTS_FILES
 define level_stages
 $(ATR_BUILD)/$(1)/stamps/floorplan.sha256: $(2)/1_2_yosys.v $(2)/1_2_yosys.sdc FORCE | router-check
@@ -63,7 +68,7 @@ $(ATR_BUILD)/$(1)/stamps/floorplan.sha256: $(2)/1_2_yosys.v $(2)/1_2_yosys.sdc F
 		$(ROUTER_SETTINGS_TCL) $(4),,1_synth 2_ 3_ 4_ 5_ 6_)
 
 $(ATR_BUILD)/$(1)/stamps/place.sha256: $(ATR_BUILD)/$(1)/stamps/floorplan.sha256 FORCE
-	@$$(call stamp,$(1),$(2),PLACEMENT,$(addprefix $(SCRIPTS)/,$(PLACE_SCRIPTS)),$$<,3_ 4_ 5_ 6_)
+	@$$(call stamp,$(1),$(2),PLACEMENT,$(addprefix $(SCRIPTS)/,$(PLACE_SCRIPTS)) $(PRODUCT_STAMP_FILES),$$<,3_ 4_ 5_ 6_)
 
 $(ATR_BUILD)/$(1)/stamps/cts.sha256: $(ATR_BUILD)/$(1)/stamps/place.sha256 FORCE
 	@$$(call stamp,$(1),$(2),CLOCK_TREE,$(addprefix $(SCRIPTS)/,$(CTS_SCRIPTS)) $(5),$$<,4_ 5_ 6_,CTS_SKEW_ARGS)
@@ -321,8 +326,8 @@ floorplan_check = python3 $(ATR_FLOW)/check_floorplan.py --level $(1) --def $(2)
 	$(if $(filter atr_top,$(1)),--part-lef $(PART_ABSTRACT)/atr_part.lef)
 
 check-floorplan:
-	$(call floorplan_check,atr_part,$(PART_RESULTS)/3_place.def)
-	$(call floorplan_check,atr_top,$(TOP_RESULTS)/3_place.def)
+	$(call floorplan_check,atr_part,$(PART_RESULTS)/3_place.def) --placed
+	$(call floorplan_check,atr_top,$(TOP_RESULTS)/3_place.def) --placed
 
 check-routed:
 	$(call floorplan_check,atr_part,$(ATR_BUILD)/atr_part/final/atr_part.def)

@@ -46,3 +46,8 @@ SRAM_COLUMN_GAP := 90
 # The tree cells moved clear of supply straps stay locked until the last round
 # (flow/scripts/strap_clearance.tcl).
 STRAP_HOLD_MOVED := 1
+
+# Repair at the top aims at 80% of the slew limit. At 100%, the extracted
+# wires of the shared strobe bits left 8 mask pins of one SRAM at 0.625 ns
+# against the Liberty's 0.595 ns at the slow corner.
+TOP_SLEW_MARGIN := 20
