@@ -246,3 +246,74 @@ and the change request.
        routed top and goals of its own on cells added, start cells moved and
        nets rerouted, derived from the patch.
      - sign-off ``frozen`` and ``goals`` of ``atr_top-eco`` (``runs/eco.rst``)
+
+ATR-12
+======
+
+The plan of ATR-12, the 12-carrier product of release 2.0, changes the
+floorplan, the memories and the scan ports, so it had the same review as the
+architecture. The reviewer had no part in the plan and worked concrete cases
+through the requirements, the plan and the figures of the released design,
+and each finding was checked against the released records. Its cases are
+numbered on from those above. The same reading found the merge latency, the
+back end's round against the 24-pair bound, the widths of ``MERGE_MASK`` and
+``LOCK_STATUS``, the decode-error ranges and the widths of the weighted sums
+sound. ``plan.rst`` and ``interface.rst`` give each of them for both
+products.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 40 8 30 18
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by, state
+   * - 23
+     - At 8 tables the top's only global-route overflow lies where SRAM
+       channels A and B turn into the shared hold column, with a usage of 14
+       to 23 against a capacity of 12 to 21. With 12 tables, six or eight
+       macros feed each channel, and the same exit would be overloaded 1.5 to
+       2 times.
+     - serious
+     - Each SRAM channel leaves the block through an exit and a hold column of
+       its own, with a wider gap east of the block. The arrangement of the 12
+       macros is chosen from a global route of the ATR-12 top.
+     - global route of the ATR-12 top with the usage at every exit recorded,
+       no overflow, congestion map in ``runs/``: met at the exits, where no
+       gcell overflows (channel A uses 185 of 277 Metal3 tracks, B 154 of
+       253). Not met inside the channels: the final route ends 13 tracks
+       over, by one in each of 13 gcells, most in one column under a
+       TopMetal1 stripe. Detailed routing ends with no violation
+       (``runs/atr12.rst``)
+   * - 24
+     - ``SCAN_CHAINS_PART`` and ``SCAN_CHAINS_TOP`` are constants (3 and 3) in
+       ``atr_pkg``. With ``CHANNELS_PER_PART`` alone set to 3, the partition's
+       3,900 or so flops fall on 3 chains of about 1,300, over the limit of
+       1,000.
+     - serious
+     - The product file sets the chain counts with the parameter: 5 in a
+       partition and 4 at the top, so 24 scan ports each way.
+     - CI's scan check, shifting through every chain of ATR-12, each of at
+       most 1,000 flops: met, 782 flops a chain in the partition and 730 at
+       the top (``checks/scanshift.py``)
+   * - 25
+     - The floorplan generator allows 6% over the scan netlist for the tree
+       and repair, but the released partition grew by 8.7% and ended at
+       69.7%. At ATR-12's size a growth of 10% would end at about 70.1%,
+       outside 68% +/- 2.
+     - medium
+     - The partition outline is sized from the measured growth of 8.7%.
+     - utilization of the routed ATR-12 partition, 66% to 70%: met, 67.2%
+       (``checks/util.sh``)
+   * - 26
+     - CI took 23 minutes at 1.x. ATR-12 adds a partition flow on about 1.46
+       times the cells, a second top, a bench, coverage, mutants, early checks
+       and two equivalence proofs to every landing. That is about twice the
+       work, well past the 30 minutes that CI aims at.
+     - medium
+     - The partition flows of both products run first, with the cores split
+       between them, then both tops. The first ATR-12 landing measures CI,
+       and the README gives its time.
+     - CI time of the first ATR-12 landing in the run index: open

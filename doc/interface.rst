@@ -5,6 +5,58 @@ Arucas-ATR interfaces
 This note specifies what is seen at the ports and registers of ``atr_top`` and
 ``atr_part``. The arithmetic behind the results is in ``plan.rst``.
 
+Products
+========
+
+The note holds for both products, the 8-carrier block of releases 1.x and
+ATR-12 (``plan.rst``, Products). Where a figure follows the parameter it is
+written in ``CHANNELS``, which is ``4 * CHANNELS_PER_PART``, and each
+product's value is given with it. These are the widths and values of the ports
+and registers:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - rule
+     - 8 carriers
+     - ATR-12
+   * - channels ``c``, tables ``t``
+     - 0 to ``CHANNELS - 1``
+     - 0 to 7
+     - 0 to 11
+   * - ``scan_in``, ``scan_out`` of the top
+     - ``SCAN_CHAINS`` bits each
+     - 15
+     - 24
+   * - their bits for partition ``p``, for the top's own chains
+     - see Top ports
+     - ``[3p + 2 : 3p]``, ``[14:12]``
+     - ``[5p + 4 : 5p]``, ``[23:20]``
+   * - ``scan_in``, ``scan_out`` of a partition
+     - ``SCAN_CHAINS_PART`` bits each
+     - 3
+     - 5
+   * - ``pos_freq``
+     - ``16 * CHANNELS_PER_PART`` bits
+     - 32
+     - 48
+   * - ``res_chan`` values that name a channel
+     - 0 to ``CHANNELS_PER_PART - 1``
+     - 0 and 1
+     - 0 to 2
+   * - ``LOCK_STATUS`` and ``MERGE_MASK``, field and reserved bits
+     - ``[CHANNELS - 1 : 0]``, the rest reserved
+     - ``[7:0]``, ``[31:8]``
+     - ``[11:0]``, ``[31:12]``
+   * - ``CONFIG`` value
+     - ``CHANNELS_PER_PART`` in ``[15:8]``, ``CHANNELS`` in ``[7:0]``
+     - 0x0000_0208
+     - 0x0000_030C
+
+The scan chain counts do not follow the parameter by formula. Each product's
+file sets them (``plan.rst``, Scan and clock gating).
+
 Top ports
 =========
 
@@ -231,7 +283,8 @@ pin is on ``clk``.
    * - ``res_chan``
      - in
      - 3
-     - channel whose hold registers are wanted
+     - channel whose hold registers are wanted; a value of
+       ``CHANNELS_PER_PART`` or more returns zeros
    * - ``res_corr_i``, ``res_corr_q``
      - out
      - 25 each
@@ -301,7 +354,8 @@ Global registers
      - ``LOCK_STATUS``
      - RO
      - 0
-     - bit ``c`` is ``LOCKED`` of channel ``c`` in the last merged period
+     - ``[CHANNELS - 1 : 0]``: bit ``c`` is ``LOCKED`` of channel ``c`` in
+       the last merged period
    * - 0x0014
      - ``PERIOD_COUNT``
      - RO
@@ -317,8 +371,8 @@ Global registers
      - ``MERGE_MASK``
      - RW
      - 0
-     - release 1.1 only. Bit ``c`` at 1 leaves channel ``c`` out of the
-       merged error. Bits from ``4 * CHANNELS_PER_PART`` up are reserved
+     - release 1.1 and ATR-12 only. ``[CHANNELS - 1 : 0]``: bit ``c`` at 1
+       leaves channel ``c`` out of the merged error
 
 ``DEC_RATIO``, ``INT_PERIOD`` and each channel's ``FREQ`` act through shadow
 registers that load after every ``dump`` pair and continuously while ``RUN``
@@ -330,7 +384,7 @@ specified.
 Channel registers
 -----------------
 
-Channel ``c`` (0 to ``4 * CHANNELS_PER_PART - 1``) has its registers at
+Channel ``c`` (0 to ``CHANNELS - 1``) has its registers at
 ``0x1000 + 0x40 * c``. Its partition is ``c / CHANNELS_PER_PART`` and its place
 in the partition ``c mod CHANNELS_PER_PART``.
 
@@ -377,11 +431,28 @@ contents are undefined after power-up and are not changed by either reset.
 Decode errors
 -------------
 
-DECERR answers, with read data 0 and no effect: a global offset from 0x001C
-to 0x0FFF (from 0x0020 in release 1.1), a channel register of channel ``c >= 4 * CHANNELS_PER_PART``, a
-channel offset from 0x10 to 0x3F, an address from 0x1000 + 0x40 *
-(``4 * CHANNELS_PER_PART``) to 0x7FFF, and a table ``t >= 4 *
-CHANNELS_PER_PART``.
+DECERR answers, with read data 0 and no effect, a channel offset from 0x10 to
+0x3F of every channel and the ranges below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - window
+     - rule
+     - 8 carriers
+     - ATR-12
+   * - global registers
+     - above the last register
+     - 0x001C to 0x0FFF, from 0x0020 in release 1.1
+     - 0x0020 to 0x0FFF
+   * - channel registers
+     - 0x1000 + 0x40 * ``CHANNELS`` to 0x7FFF
+     - 0x1200 to 0x7FFF
+     - 0x1300 to 0x7FFF
+   * - tables
+     - 0x8000 + 0x400 * ``CHANNELS`` to 0xFFFF
+     - 0xA000 to 0xFFFF
+     - 0xB000 to 0xFFFF
 
 AXI4-Lite behaviour
 ===================
@@ -519,8 +590,9 @@ Registers
   drops the merged error of the period that ended at L. ``err_valid`` does
   not pulse for it, and ``LOCK_STATUS`` and ``PERIOD_COUNT`` keep their
   values. One accepted at L + 7 or later leaves that merged error to complete
-  at edge L + 40 as usual. One accepted at L - 2 or earlier stops the counting
-  before the pair at L, so that period never ends.
+  as usual at edge E = L + 2 * ``CHANNELS`` + 24, which is L + 40 at 8
+  carriers and L + 48 in ATR-12. One accepted at L - 2 or earlier stops the
+  counting before the pair at L, so that period never ends.
 - ``LOCK_STATUS`` changes at the edge that raises ``err_valid`` and
   ``PERIOD_COUNT`` at the next edge. A read accepted at the edge that raises
   ``err_valid`` therefore returns the new flags and the old count, and one
@@ -567,12 +639,16 @@ with zero errors and a quality of 0.
 
 The selection unit copies ``MERGE_MASK`` at edge L + 14, where it clears its
 sums for the merged error of the period that ended at L. That merged error
-follows at edge L + 40. A mask write accepted at or before edge L + 12 acts on
+follows at edge E. A mask write accepted at or before edge L + 12 acts on
 it. A write accepted at L + 13 or later acts from the next period's merged
 error on. Each merged error therefore uses one mask for all its channels.
 A merged error that a ``RUN`` clear drops takes no copy of the mask, so a
 write that it would have seen acts on the next merged error that is formed. A
 core reset clears the mask, and an AXI reset alone leaves it as it is.
+
+In the 8-carrier product the ECO of release 1.1 adds the mask. ATR-12 has it
+built in, 12 bits wide, with the same behaviour. Its bits 8 to 11 are written
+with ``axi_wstrb[1]``.
 
 Resets
 ======

@@ -3,11 +3,11 @@ Arucas-ATR design plan
 ==========================
 
 Arucas-ATR is the autotrack receiver core of the ground-station tracking SoC.
-It tracks up to ``4 * CHANNELS_PER_PART`` carriers (8 as built) in the sum (TE11)
-and difference (TE21) ports of the feed and merges their pointing errors into one azimuth and elevation error per
-integration period. It is built in IHP SG13G2 at 155 MHz as a top level
-(``atr_top``) with four identical hardened partitions (``atr_part``), one table
-SRAM per channel and the shared back end.
+It tracks ``4 * CHANNELS_PER_PART`` carriers in the sum (TE11) and difference
+(TE21) ports of the feed and merges their pointing errors into one azimuth and
+elevation error per integration period. It is built in IHP SG13G2 at 155 MHz
+as a top level (``atr_top``) with four identical hardened partitions
+(``atr_part``), one table SRAM per channel and the shared back end.
 
 The register map and every port are specified in ``interface.rst``. This note
 gives the arithmetic, the pipeline, the clocks and resets, the memories and the
@@ -41,8 +41,41 @@ The sizing parameter ``CHANNELS_PER_PART`` is set in ``atr_pkg``. The design
 tracks ``4 * CHANNELS_PER_PART`` carriers and holds that many tables. The
 planned value was 4. Trial synthesis put a four-channel partition at 40,553
 cells and the die at 7.82 mm2, over the 7 mm2 outline, so the parameter was
-set to 2 by the plan's rule (``runs/sizing.rst``). The design tracks 8
-carriers with 8 tables.
+set to 2 by the plan's rule (``runs/sizing.rst``), and the released design
+tracks 8 carriers with 8 tables.
+
+Products
+--------
+
+Two products are built from the design. The 8-carrier block of releases 1.x
+is the default. ATR-12 (release 2.0) sets ``CHANNELS_PER_PART`` to 3 and has
+the function of release 1.1, with ``MERGE_MASK`` synthesized in rather than
+added by the ECO. Its sources are the frozen RTL, testbench, model and cases
+with the patches of ``eco/`` applied and the package values of
+``products/atr12.mk``, written by ``make`` into a copy under
+``build/atr12/src``. The frozen files are never edited for it, so releases
+1.0.1 and 1.1 still build from the same commit with the same layouts.
+
+Clocks, modes, resets, port names, the manufacturability rules and every
+target are the same for both products. The counts that follow the parameter
+are given where they are derived, as a formula in ``CHANNELS`` (``4 *
+CHANNELS_PER_PART``) with the value of each product.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - rule
+     - 8 carriers
+     - ATR-12
+   * - ``CHANNELS_PER_PART``
+     - ``atr_pkg``
+     - 2
+     - 3
+   * - carriers, channels, tables and table SRAM macros
+     - ``CHANNELS``
+     - 8
+     - 12
 
 Sample format
 =============
@@ -88,9 +121,42 @@ Pairs are numbered from 1 after ``RUN`` is set.
   ``DEC_RATIO``, ``INT_PERIOD`` and every channel's ``FREQ`` load from their
   registers. The next pair starts a new block and a new period.
 
-``R`` ranges from 2 to 64 and ``P`` from 1 to 256. The back end needs at least
-24 pairs per period (``R * P >= 24``). Shorter periods give unspecified results
-but never stop the design.
+``R`` ranges from 2 to 64 and ``P`` from 1 to 256. A period must hold at
+least 24 pairs (``R * P >= 24``) in both products. Shorter periods give
+unspecified results but never stop the design.
+
+The bound is set by the back end, with margin. After the partitions' ``res_valid`` has
+been registered it is busy for ``2 * CHANNELS + 12`` cycles, up to the edge
+that raises ``err_valid``, and a new sequence starts only after that edge
+(``atr_seq``). Pairs arrive at most every second cycle, so a period of ``R *
+P`` pairs lasts at least ``2 * R * P`` cycles and the back end keeps up when
+``R * P >= CHANNELS + 6``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - rule
+     - 8 carriers
+     - ATR-12
+   * - back end busy per period
+     - ``2 * CHANNELS + 12`` cycles
+     - 28
+     - 36
+   * - shortest period it keeps up with
+     - ``CHANNELS + 6`` pairs
+     - 14
+     - 18
+   * - margin of the 24-pair bound
+     - ``18 - CHANNELS`` pairs
+     - 10
+     - 6
+
+Below ``CHANNELS + 6`` pairs, a period that ends while the back end is busy
+has its ``res_valid`` kept and its sequence started late, so its merged error
+comes later than the budget below. Its hold registers and table words may by
+then hold the next period's values, and periods that end within one busy
+spell get a single sequence and a single merged error.
 
 Channel arithmetic
 ==================
@@ -227,9 +293,10 @@ partition presents it on ``pos_freq`` with ``pos_valid``.
 Back-end arithmetic
 ===================
 
-The back end serves one channel every two cycles after each dump. Channel
-``k`` of partition ``p`` is global channel ``p * CHANNELS_PER_PART + k`` and
-owns table ``p * CHANNELS_PER_PART + k``.
+The back end serves one channel every two cycles after each dump, so a round
+over all channels takes ``2 * CHANNELS`` cycles: 16 at 8 carriers and 24 in
+ATR-12. Channel ``k`` of partition ``p`` is global channel ``p *
+CHANNELS_PER_PART + k`` and owns table ``p * CHANNELS_PER_PART + k``.
 
 Table read and interpolation
 ----------------------------
@@ -298,9 +365,9 @@ noise::
     SNR = recip_scale(SIG, NOI, 24, 4)            (SNR in 1/16 units)
     WGT = min(SNR, 4095) if LOCKED else 0         (12-bit unsigned)
 
-From release 1.1 a channel whose ``MERGE_MASK`` bit is set gets ``WGT = 0``
-as well, locked or not. The selection unit takes the mask once per merged
-error (``interface.rst``, Merge mask).
+From release 1.1, and in ATR-12, a channel whose ``MERGE_MASK`` bit is set
+gets ``WGT = 0`` as well, locked or not. The selection unit takes the mask
+once per merged error (``interface.rst``, Merge mask).
 
 Merged error
 ------------
@@ -310,6 +377,11 @@ Over all channels of the period::
     SA = sum(WGT * EAZ)                           (32-bit)
     SE = sum(WGT * EEL)                           (32-bit)
     SW = sum(WGT)                                 (16-bit unsigned)
+
+With ``WGT`` at most 4095 and the errors at least -32768, ``SW`` stays within
+``4095 * CHANNELS`` and ``SA`` and ``SE`` within ``4095 * 32768 * CHANNELS``
+in magnitude. That is 32,760 and 1,073,479,680 at 8 carriers, 49,140 and
+1,610,219,520 in ATR-12, so no sum wraps in either product.
 
 If ``SW`` is zero, the merged error is ``err_az = 0``, ``err_el = 0`` and
 ``err_quality = 0``. Otherwise::
@@ -359,24 +431,37 @@ Counted from the clock edge that takes the period's last pair at the port
 
    * - step
      - cycles
+     - 8 carriers
+     - ATR-12
    * - port register to mixer operand register (edges 1 to 4)
+     - 3
+     - 3
      - 3
    * - mixer, integrators, combs, correlator, hold registers (edges 4 to 12)
      - 8
+     - 8
+     - 8
    * - table reads (overlap the row above)
+     - 0
+     - 0
      - 0
    * - ``res_valid``, result fetch, interpolation, rotation, normalization,
        weighting, sums, final reciprocal multiply and output register
      - ``2 * CHANNELS + 13``
-   * - total at two channels per partition (8 channels)
+     - 29
+     - 37
+   * - total
+     - ``2 * CHANNELS + 24``
      - 40
+     - 48
 
 At five channels per partition, the largest value the plan accepts, the total
 would be 64 cycles.
 
-The measured figure is printed by the testbench as ``merge_latency_cycles``.
-
-The bench's run ``workload`` measured 40 cycles at two channels per partition.
+The testbench prints the worst latency of a run as ``FIGURE
+merge_latency_cycles``. The run ``workload`` measured 40 cycles at 8
+carriers. ATR-12's bench measures its figure in the same run, against the 48
+cycles derived here.
 
 Pipeline timing
 ===============
@@ -553,6 +638,53 @@ synthesized netlists, and every figure below follows from it.
   placement blockage with routing blockages on Metal1 to Metal5.
 - The die is 3333 x 1527 um (5.09 mm2, 2.18:1), under the 7 mm2 outline.
 
+These are the figures of the 8-carrier product. ATR-12's floorplan comes from
+the same generator on its own netlists, with the settings of
+``products/atr12.mk``:
+
+- The partition outline allows 8.7% over the scan netlist for the tree and
+  repair, the growth that the released partition showed, in place of 6%
+  (design review, case 25). 507,978 um2 of scan cells give 552,172 um2 of
+  final cells, a core of 812,292 um2 at 68% and an outline of 927.36 x
+  907.20 um (841,301 um2).
+- The 12 SRAMs stand in four rows of three. Each SRAM channel leaves the block
+  at its east edge into a hold column of its own, level with the two rows
+  that face it, 120 um east of the block (case 23). Each table's address and
+  enable registers sit in its capture strip, beside the pins that they drive.
+- Channel A is 115 um high and channel B 105 um, the gaps between SRAM columns
+  are 90 um, the band is 100 um and the block is 10 um from the north edge.
+  The block's east edge lies on a boundary of the global route's 7.2 um
+  gcells.
+- The die is 3890.88 x 1777.44 um (6.916 mm2, 2.19:1).
+
+The partition's height and the block's rows are chosen together, since the
+generator sizes the partition so that the die is 2.2:1 around the partitions
+and the strip that the block sets. Both arrangements were sized:
+
+.. list-table::
+   :header-rows: 1
+
+   * - SRAM block
+     - tables on channels A and B
+     - strip
+     - die
+   * - four rows of three (chosen)
+     - 6 and 6
+     - 835 um
+     - 6.90 mm2
+   * - three rows of four
+     - 8 and 4
+     - 706 um
+     - 6.27 mm2
+
+At the 1.x sizes of channels and band the two dies were 6.65 and 6.05 mm2.
+We chose four rows because three put eight tables' read data through
+channel A's exit, where at 8 carriers a single exit for eight tables was the
+top's only overflow, and the first global route of the 12-table top
+overflowed at both exits with six tables on each. The wider channels and band
+came from the global routes of the 12-table top, recorded with the usage at
+each exit in ``runs/atr12.rst``.
+
 Pins: the samples on the west edge; the merged error, AXI4-Lite, clock, resets
 and ``axi_phase`` on the north edge; scan on the south edge, each partition's
 chains under it. A partition has every functional pin on its north edge, its
@@ -629,8 +761,37 @@ Scan and clock gating
 
 Full scan with chains of at most 1,000 flops, each partition's chains kept
 inside it. Flops are swapped to scan flops after the floorplan and stitched by
-location after a first global placement. The chain counts are set in
-``atr_pkg`` from the synthesized flop counts with about 10% margin.
+location after a first global placement. The chain counts come from the
+synthesized flop counts with about 10% margin, so that a chain holds about
+909 flops at synthesis. They do not follow ``CHANNELS_PER_PART`` by formula,
+so each product's file in ``products/`` sets them with the parameter. The
+default product's values must match ``atr_pkg``, and ATR-12's copy of the
+package is written with its own.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - 8 carriers
+     - ATR-12
+   * - flops in a partition
+     - 2,679
+     - 3,908 at synthesis
+   * - chains in a partition (``SCAN_CHAINS_PART``)
+     - 3
+     - 5
+   * - flops at the top, partitions excluded
+     - 2,438
+     - 2,920 at synthesis
+   * - chains at the top (``SCAN_CHAINS_TOP``)
+     - 3
+     - 4
+   * - scan ports each way (``4 * SCAN_CHAINS_PART + SCAN_CHAINS_TOP``)
+     - 15
+     - 24
+
+Three chains would give ATR-12's partition about 1,300 flops a chain, over the
+limit (design review, case 24).
 
 Register banks with an enable are clocked through ``atr_clkgate``
 (``sg13g2_slgcp_1``), whose test enable is ``scan_en``.
