@@ -316,4 +316,7 @@ products.
      - The partition flows of both products run first, with the cores split
        between them, then both tops. The first ATR-12 landing measures CI,
        and the README gives its time.
-     - CI time of the first ATR-12 landing in the run index: open
+     - CI time of the first ATR-12 landing in the run index: measured on a
+       clean clone of the landing's flow commit, 53 minutes while a sign-off
+       run shared the machine, over the 30 minutes that CI aims at
+       (``runs/index.rst``)

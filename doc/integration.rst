@@ -16,7 +16,8 @@ database.
 
 Ports and registers are specified in *Arucas-ATR interfaces*, and the
 floorplan, clocking and grid are derived in *Arucas-ATR design plan*. These
-notes cover what the SoC must provide and what it gets.
+notes cover what the SoC must provide and what it gets. ATR-12, the
+12-carrier product, is covered under Products.
 
 Hand-off views
 ==============
@@ -258,6 +259,70 @@ the register nearest the mean clock arrival. The flat session sees the
 partitions' registers too (mean 2.728 ns against 2.845 ns at the slow
 corner) and so picks another register. These figures come from ``make
 views`` at ``95d188f``, on the release layouts.
+
+Products
+========
+
+Two products are handed off from the same checkout. Besides the 8-carrier
+block described above there is ATR-12 (release 2.0), which tracks 12 carriers
+(``CHANNELS_PER_PART`` = 3) with 12 table SRAMs and has the function of
+release 1.1 built in. ``make views`` writes the views of both, each set as
+described under Hand-off views.
+
+.. list-table::
+   :header-rows: 1
+
+   * - product
+     - views
+   * - 8 carriers
+     - ``build/views/LEVEL/``
+   * - ATR-12
+     - ``build/atr12/views/LEVEL/``
+
+Both products use the module names ``atr_top`` and ``atr_part``, so their
+views cannot be read into one design. An SoC takes one product, never both.
+
+At the ports and registers ATR-12 differs from the 8-carrier block only in
+the counts that follow the parameter, which *Arucas-ATR interfaces* lists in
+its section Products. Those that change the SoC's connections and software
+are:
+
+- ``scan_in`` and ``scan_out`` are 24 bits each, 5 chains under each
+  partition and 4 of the top's own, against 15 bits.
+- ``MERGE_MASK`` at 0x001C is part of the design, not an ECO, and its field
+  is 12 bits wide.
+- ``CONFIG`` reads 0x0000_030C (3 channels per partition, 12 channels),
+  against 0x0000_0208.
+
+Clocks, resets, port names, edges and budgets are the same. The figures of
+the other sections of these notes (outline, timing, power, scan chain lengths
+and pin positions) are those of the 8-carrier block. ATR-12's own are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - ATR-12
+   * - outline
+     - 3890.88 x 1777.44 um (6.92 mm2), keep-out square of 593.04 um
+   * - partition outline
+     - 927.36 x 907.20 um, channels of 40.3 um between partitions
+   * - scan chains
+     - 5 of 781 or 782 flops under each partition, 4 of 730 at the top
+   * - power on the workload
+     - 134.7 mW, 30.4 mW a partition (sign-off ``power``)
+
+These ATR-12 items are open:
+
+- The project's rule check finds 4 trunk-spacing shapes on one trunk net of
+  the routed top (``signoff/pending``, ``manufacturing_rules_atr12``).
+  Every other rule is met at both levels.
+- The top's global route ends 13 tracks over capacity, by one in each of 13
+  gcells inside the SRAM channels, none at the channels' exits. Detailed
+  routing ends with no violation (``runs/atr12.rst``).
+- Its hand-off views have not been written yet (``make views`` writes them),
+  and ``make signoff`` over both products has not been run from a clean
+  checkout.
 
 Clocks and ``axi_phase``
 ========================
@@ -645,8 +710,9 @@ unknown state, with this protocol, and passes on the same layouts.
 Open items
 ==========
 
-Nothing stands in ``signoff/pending``. Beyond the sign-off command's antenna
-check, the GDS of both levels and of the ECO'd top passes the kit's antenna
+For the 8-carrier product nothing stands in ``signoff/pending``. Beyond the
+sign-off command's antenna check, the GDS of both levels and of the ECO'd top
+passes the kit's antenna
 rules in the stricter form of ``checks/antenna.sh``, in which a diode counts
 only from the layer that joins it (``runs/signoff.rst``, Strict antenna
 rules). These limits of the hand-off remain:

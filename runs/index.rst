@@ -737,3 +737,183 @@ Closure runs
      - 0, 0, 0
      - as release 1.1
      - ``signoff.rst``, Strict antenna rules: ``make signoff`` at 1961d98
+   * - ATR-12 synthesis
+     - ``atr_part``, ``atr_top``
+     - synthesis
+     - +0.03, +0.06 ns (estimate)
+     - not recorded
+     - not recorded
+     - not recorded
+     - not recorded
+     - 31,170 and 18,294 cells
+     - ``atr12.rst``, Synthesis
+   * - ATR-12 partition
+     - ``atr_part`` (12 carriers)
+     - routed
+     - +0.34 ns
+     - 0
+     - +0.10 ns
+     - 4 tracks
+     - 0
+     - 841,301 um2 outline, 67.2%
+     - ``atr12.rst``, Placement and routing
+   * - ATR-12 top, G1: 1.x sizes
+     - ``atr_top`` (12 carriers)
+     - global route
+     - not recorded
+     - not recorded
+     - not recorded
+     - 639 tracks on 600 edges
+     - not routed
+     - 6.661 mm2 die
+     - ``atr12.rst``, Global route of the top
+   * - ATR-12 top, G2: channels 110 um, band 80 um, column gap 90 um
+     - ``atr_top`` (12 carriers)
+     - global route
+     - not recorded
+     - not recorded
+     - not recorded
+     - 172 on 170
+     - not routed
+     - 6.916 mm2 die
+     - ``atr12.rst``, Global route of the top
+   * - ATR-12 top, G3: channels 105 um, band 90 um, hold columns 120 um away
+     - ``atr_top`` (12 carriers)
+     - global route
+     - not recorded
+     - not recorded
+     - not recorded
+     - 184 on 183
+     - not routed
+     - 6.916 mm2 die
+     - ``atr12.rst``, Global route of the top
+   * - ATR-12 top, G4: channels 115 and 95 um, band 110 um
+     - ``atr_top`` (12 carriers)
+     - global route
+     - not recorded
+     - not recorded
+     - not recorded
+     - 164 on 161
+     - not routed
+     - 6.916 mm2 die
+     - ``atr12.rst``, Global route of the top
+   * - ATR-12 top, G5: SRAM input registers at the pins
+     - ``atr_top`` (12 carriers)
+     - routed
+     - not recorded
+     - not recorded
+     - not recorded
+     - 44 on 42
+     - 0
+     - 6.916 mm2 die
+     - ``atr12.rst``, Global route of the top
+   * - ATR-12 top, G6: block edge on a gcell boundary
+     - ``atr_top`` (12 carriers)
+     - global route
+     - not recorded
+     - not recorded
+     - not recorded
+     - 22 on 22
+     - not routed
+     - 6.916 mm2 die
+     - ``atr12.rst``, Global route of the top
+   * - ATR-12 top, G7: channels 115 and 105 um, band 100 um
+     - ``atr_top`` (12 carriers)
+     - routed
+     - not recorded
+     - not recorded
+     - not recorded
+     - 11 on 11
+     - not recorded
+     - 6.916 mm2 die
+     - ``atr12.rst``, Global route of the top
+   * - ATR-12 top, G8: short supply stacks removed
+     - ``atr_top`` (12 carriers)
+     - routed
+     - not recorded
+     - not recorded
+     - not recorded
+     - 20 on 20
+     - 0
+     - 6.916 mm2 die
+     - ``atr12.rst``, Global route of the top
+   * - ATR-12 top, G9: strap clearance clear of other straps
+     - ``atr_top`` (12 carriers)
+     - routed
+     - not recorded
+     - not recorded
+     - not recorded
+     - 23 on 23
+     - 0
+     - 6.916 mm2 die
+     - ``atr12.rst``, Global route of the top
+   * - ATR-12 top, G10 (final): slew margin 20%
+     - ``atr_top`` (12 carriers)
+     - routed
+     - +0.43 ns
+     - 0
+     - +0.20 ns
+     - 13 tracks, none at the exits
+     - 0
+     - 6.916 mm2 die
+     - ``atr12.rst``, Placement and routing
+   * - ``atr12_part`` whole sign-off (--record)
+     - ``atr_part`` (12 carriers)
+     - whole sign-off, SIGNOFF PASS
+     - +0.306 ns
+     - 0
+     - +0.109 ns
+     - not recorded
+     - 0
+     - 841,301 um2
+     - ``signoff.rst``, ATR-12
+   * - ``atr12_top`` whole sign-off of G9
+     - ``atr_top`` (12 carriers)
+     - whole sign-off, SIGNOFF FAIL on ``electrical`` alone
+     - see the record
+     - 0
+     - see the record
+     - not recorded
+     - 0
+     - 6.916 mm2
+     - ``signoff.rst``, ATR-12
+   * - ``atr12_part`` whole sign-off on the rebuilt GDS
+     - ``atr_part`` (12 carriers)
+     - whole sign-off, SIGNOFF PASS, the record included
+     - +0.306 ns
+     - 0
+     - +0.109 ns
+     - not recorded
+     - 0
+     - 841,301 um2
+     - ``signoff.rst``, ATR-12
+   * - ``atr12_top`` whole sign-off of G10 (--record)
+     - ``atr_top`` (12 carriers)
+     - SIGNOFF PASS
+     - +0.300 ns
+     - 0
+     - +0.236 ns
+     - not recorded
+     - 0
+     - 6.916 mm2
+     - ``signoff.rst``, ATR-12
+   * - CI run at 3b6e9c5 (``.ci/run``, empty ``HOME``)
+     - both products
+     - failed at ``atr12_top`` ``electrical`` (the G9 slew), after every check of the 8-carrier product passed
+     - as above
+     - 0
+     - as above
+     - not recorded
+     - 0, 0
+     - as above
+     - ``signoff.rst``, ATR-12
+   * - CI run at f890682 (``.ci/run``, empty ``HOME``)
+     - both products
+     - passed in 53 minutes (3189 s) with a sign-off run sharing the machine; every DEF of both products as built in ``build/``, those of the 8-carrier product byte-identical to release 1.1.1
+     - as above
+     - 0
+     - as above
+     - not recorded
+     - 0, 0
+     - as above
+     - ``signoff.rst``, ATR-12

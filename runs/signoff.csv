@@ -15,19 +15,19 @@ atr12_part,timed_endpoints,22352
 atr12_part,wire_length_um,1.21398e+06
 atr12_top,bench_cycles_per_sample_pair,2
 atr12_top,bench_merge_latency_cycles,48
-atr12_top,cell_area_um2,434141
+atr12_top,cell_area_um2,431147
 atr12_top,core_area_um2,6.82665e+06
 atr12_top,die_area_um2,6.91581e+06
 atr12_top,excepted_endpoints,16
 atr12_top,exceptions,8
-atr12_top,hold_slack_ns,0.227529
+atr12_top,hold_slack_ns,0.236486
 atr12_top,max_delays_ns,6.451
 atr12_top,period_ns,6.451
-atr12_top,power_mw,135.689
-atr12_top,setup_slack_ns,0.338641
+atr12_top,power_mw,134.686
+atr12_top,setup_slack_ns,0.299788
 atr12_top,synth_cells,18278
 atr12_top,timed_endpoints,14316
-atr12_top,wire_length_um,2.96142e+06
+atr12_top,wire_length_um,2.95504e+06
 atr_part,bench_cycles_per_sample_pair,2
 atr_part,bench_merge_latency_cycles,40
 atr_part,cell_area_um2,371970

@@ -7,6 +7,85 @@ builds from the checkout, the partition first, since the top's ``levels``
 check needs the partition's verdict on the same GDS and RTL. The figures
 below are recorded in ``runs/signoff.csv`` (``signoff run ... --record``).
 
+ATR-12: whole runs of ``atr12_part`` and ``atr12_top``
+======================================================
+
+Both ATR-12 levels were judged by whole runs of the sign-off command on the
+layouts that ``make PRODUCT=atr12`` builds at ``f890682``, the partition first.
+``make signoff`` over both products from a clean checkout has not been run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - verdict
+     - setup
+     - hold
+     - other figures
+   * - ``atr12_part``, ``--record``, the final partition
+     - SIGNOFF PASS, 28 checks passed
+     - +0.306 ns
+     - +0.109 ns
+     - 31,170 cells, 841,301 um2, 30.4 mW, IR drop 0.100%, coverage 99.5% and
+       97.8%, mutants 27 of 30 and 19 of 20, DRC with the extra rules and LVS
+       clean
+   * - ``atr12_top`` of G9
+     - SIGNOFF FAIL, ``electrical`` alone failed (29 passed)
+     - passed
+     - passed
+     - 8 SRAM mask pins at 0.625 ns against a slew limit of 0.595 ns
+   * - ``atr12_top`` of G10, first try
+     - stopped: ``lvs`` reported an error inside ``atr_part``
+     - passed
+     - passed
+     - the partition had been rebuilt to the same DEF, but its GDS is written
+       anew with the build's date, so the partition's verdict was no longer on
+       the same GDS
+   * - ``atr12_part`` again, on the rebuilt GDS
+     - SIGNOFF PASS, 29 checks passed, the record included
+     - +0.306 ns
+     - +0.109 ns
+     - as above
+   * - ``atr12_top`` of G10, ``--record``
+     - SIGNOFF PASS
+     - +0.300 ns
+     - +0.236 ns
+     - 18,278 cells, 6.916 mm2, 134.7 mW, IR drop 0.115%, coverage 99.3% and 98.4%, mutants 29 of 30 and 20 of 20, levels, goals, DRC and LVS passed
+
+Lines from the G9 top's run::
+
+    FAIL  electrical   17 of 19 items passed, 222 s
+            fail slew/func/slow_1p08V_125C: 8 pins over; worst u_backend.u_tables.g_table[5].u_table.u_sram/A_BM[16] 0.6247 ns (at most 0.5952)
+
+The project's checks (``make -f checks/checks.mk checks PRODUCT=atr12``) on
+the G10 layouts:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+   * - four-state reset
+     - PASS, no control output unknown after reset
+   * - sample latency
+     - PASS, 4 register stages to every one of the 12 mixers
+   * - utilization and channels
+     - PASS, 67.2%, 40.3 um
+   * - skew and insertion
+     - PASS, 0.155 ns in each partition, 0.710 ns across the block with the
+       12 SRAM clock pins, insertion at most 3.788 ns
+   * - flat timing
+     - PASS, functional setup +0.004 ns and hold +0.054 ns, shift setup
+       +19.536 ns and hold +0.054 ns
+   * - manufacturability rules
+     - FAIL at the top: 4 trunk-spacing shapes of one trunk net
+       (``signoff/pending``); 0 of every other rule, and 0 of each at the
+       partition
+   * - scan shift
+     - PASS, 5 chains of 781 or 782 flops a partition, 4 of 730 at the top
+   * - strict antenna rules
+     - 0 on the GDS of both levels
+
 Strict antenna rules: ``make signoff`` at 1961d98
 =================================================
 

@@ -7,12 +7,34 @@ decimates it, tracks it with a carrier loop, correlates the difference with
 the sum, and merges the corrected pointing errors of all locked carriers into
 one azimuth and elevation error per integration period. The block is one top
 level (`atr_top`) with four identical hardened partitions (`atr_part`) of
-two channels each and one table SRAM per channel, so this delivery tracks 8
-carriers.
+two channels each and one table SRAM per channel, so the default product
+tracks 8 carriers. The same repository builds ATR-12, a second product of 12
+carriers: three channels a partition, 12 table SRAMs and the merge mask of
+release 1.1 built in, in its own outline (`make PRODUCT=atr12 ...`,
+`products/atr12.mk`, `runs/atr12.rst`). Both products use the module names
+`atr_top` and `atr_part`, so an SoC takes one of them.
 
 ![atr_top of release 1.1, routed](runs/atr_top_eco_routed.png)
 
 ## Status
+
+**ATR-12 (release 2.0) stands at commit `f890682`, not yet signed off as a
+release.** Its sources are the frozen RTL, testbench, model and cases with
+the patches of `eco/` and two bench and model patches of its own applied to
+a copy in `build/atr12/src`, and the parameter and chain counts of
+`products/atr12.mk`; no committed RTL file changes. The same generator and
+flow scripts build it, with the product's settings as inputs. Whole sign-off
+runs gave **SIGNOFF PASS** at `atr12_part` and at `atr12_top`,
+and the project's checks passed on its routed levels (`runs/signoff.rst`,
+ATR-12), apart from 4 trunk-spacing shapes that the rule check finds on the
+top, listed in `signoff/pending`. The top's global route ends 13 tracks over
+capacity inside the SRAM channels and none at their exits. Still missing for
+the release: `make signoff` over both products from a clean checkout, the
+`--release` runs of the two ATR-12 levels, and ATR-12's hand-off views
+(`make views`, not yet run).
+The 8-carrier product keeps building exactly as released: its final DEFs of
+`atr_part`, `atr_top` and the ECO'd top were rebuilt from a clean checkout
+of this work and compared byte for byte with those of release 1.1.1.
 
 **Release 1.1.1 is commit `ffe5dcd`, signed off.** It adds a merged timing
 model of the top at each corner to the hand-off views, which serves both
@@ -28,7 +50,7 @@ release runs (`--release`) passed at all three. Commit `1961d98` adds a
 check of the kit's antenna rules in a stricter form to `make signoff`, and
 `make signoff` from a clean checkout of it passed the same way on the same
 layouts, that check included (`runs/signoff.rst`, Strict antenna rules).
-Nothing stands in `signoff/pending`. Commit `b884415`, first named as release 1.1, has the same
+Nothing of the 8-carrier product stands in `signoff/pending`; its one row is ATR-12's (below). Commit `b884415`, first named as release 1.1, has the same
 layouts, but its ECO'd top had no whole sign-off run of its own and the
 equivalence checker left its top netlists undecided. From `a3de057` on, each
 top netlist is proved in two links, the synthesized netlist against the RTL
@@ -40,6 +62,7 @@ and the routed netlist against the synthesized one (`tools/README.rst`).
 | 1.0.1 | `3380e5a` | two buffers ahead of each SRAM clock pin; the skew check counts the SRAMs; input hold repaired 0.2 ns early in the layout, for flat timing; a partition timing view that holds in both modes for the top's sign-off; hand-off SDC with ports and clocks only; testbench cases at the period-boundary edges | `make signoff` at `3380e5a`: SIGNOFF PASS at both levels, CHECKS PASS; block spread 0.683 ns with the SRAMs; top setup +0.536 ns, hold +0.161 ns. Partition layout unchanged. |
 | 1.1 | `a3de057` | merge mask ECO on the routed top (16 flops, 216 cells added, 73 removed, none moved, 492 nets rerouted); `make views` hands off the ECO'd top; the specified outcome of a `RUN` clear at a period's end, with bench cases; both top netlists proved equal to their RTL in two links, also in `make check` | `make signoff` at `a3de057`: SIGNOFF PASS for `atr_part`, `atr_top` and `atr_top-eco`, CHECKS PASS on both tops; ECO'd top setup +0.339 ns, hold +0.161 ns, block spread 0.683 ns, scan chains up to 834 flops. `b884415`, with the same layouts, lacked the ECO'd top's whole run and left the top proofs undecided. |
 | 1.1.1 | `ffe5dcd` | a merged timing model of the top per corner in the hand-off views, compared port by port with each mode's model in `make views`; layouts unchanged | `make signoff` at `ffe5dcd`: SIGNOFF PASS for `atr_part`, `atr_top` and `atr_top-eco`, CHECKS PASS on both tops, every sign-off figure as at `a3de057` and the final DEFs byte-identical; merged top model equal to each mode's model at every port within 1 ps. |
+| 2.0 (not yet released) | `f890682` | ATR-12, 12 carriers in a 6.92 mm2 outline, beside the 8-carrier product; products as a make input; a hold column per SRAM channel; the checks and views of both products | whole runs: SIGNOFF PASS at `atr12_part`, SIGNOFF PASS at `atr12_top`; 8-carrier DEFs byte-identical to 1.1.1. `make signoff` over both products not yet run. |
 
 Sizing: the block tracks 8 carriers with 8 table SRAMs, at
 `CHANNELS_PER_PART` = 2. The plan's value of 4 gave 40,553 cells a partition
@@ -52,51 +75,63 @@ each partition 787.92 x 707.28 um.
 
 ## Targets and results
 
-Figures come from `make signoff` at `1961d98` (`runs/signoff.rst`, Strict
+Figures of the 8-carrier product come from `make signoff` at `1961d98` (`runs/signoff.rst`, Strict
 antenna rules), whose layouts and sign-off figures equal those of release
 1.1.1 at `ffe5dcd`: sign-off runs `atr_part`, `atr_top` and `atr_top-eco` and the
 project's checks on the same layouts. Where two figures are given for the top, the first
 is the ECO'd top of release 1.1 and the second the base top of release 1.0.1,
-whose layout the run rebuilt identically.
+whose layout the run rebuilt identically. ATR-12's figures come from the
+whole sign-off runs `atr12_part` and `atr12_top` and `make -f checks/checks.mk
+checks PRODUCT=atr12` on the layouts of `f890682` (`runs/signoff.rst`,
+ATR-12), and its bench figures from sign-off's bench run.
 
-| target | limit | measured | run |
-|---|---|---|---|
-| core clock, setup at 1.08 V, 125 C, 5% OCV | 6.451 ns, slack >= 0 | partition +0.300 ns, top +0.339 ns and +0.536 ns | sign-off `slack` |
-| hold, slow and fast corners | slack >= 0 | partition +0.103 ns, top +0.161 ns and +0.161 ns | sign-off `slack` |
-| shift mode at the top, on the partition view of both modes | slack >= 0 | setup +19.567 and +19.592 ns, hold +0.236 ns | sign-off `slack` |
-| flat timing, functional mode | slack >= 0 | setup +0.031 ns, hold +0.080 ns | `checks/flat.tcl` |
-| flat timing, shift mode | slack >= 0 | hold +0.080 ns | `checks/flat.tcl` |
-| throughput | 2 cycles per sample pair | 2.0 | bench `workload` |
-| end of period to merged error | <= 80 cycles | 40 | bench `workload` |
-| ECO: cells added, removed, start cells moved, nets rerouted | goals 240, 80, 0, 550 | 216, 73, 0, 492 | sign-off `frozen`, `goals` |
-| sample port to every mixer | equal, <= 5 cycles | 4 for all 8 channels | `checks/latency.py` |
-| insertion delay | <= 5.1 ns | 3.438 and 3.437 ns | `checks/skew.tcl` |
-| skew in a partition, across the block | <= 0.6 ns, <= 0.8 ns | 0.106 ns, 0.683 ns over every clock pin, the SRAMs' included (both tops) | `checks/skew.tcl` |
-| outline | <= 7 mm2, about 2.2:1; goals 570,000 and 5,200,000 um2 | 5.09 mm2, 2.18:1; partition 557,280 um2 | sign-off `placement`, `goals` |
-| partition utilization | 68% +/- 2 | 69.7% | sign-off `placement` |
-| channels between partitions | <= 50 um | 40.1 to 40.6 um | `checks/util.sh` |
-| static IR drop | partition 1.0%, top 2.0% | 0.087%, 0.137% | sign-off `ir` |
-| scan chains | <= 1,000 flops | 893 (partition), 834 and 819 (top) | `checks/scanshift.py` |
-| manufacturability rules | 0 violations | 0 of each rule at both levels and on the ECO'd top | `checks/rules.py` |
-| DRC, LVS, antennas | clean | clean; top with the main rules (the extra rules are in `runs/signoff.rst`) | sign-off `drc`, `lvs`, `antenna` |
-| antenna rules with the diode counted layer by layer | 0 violations | 0 on the GDS of the partition, the base top and the ECO'd top | `checks/antenna.sh` |
-| equivalence of each routed netlist with its RTL | proved | proved: partition in one job, base and ECO'd top in two links each (CI run at `a3de057`) | `make equiv-part-layout equiv-top-layout equiv-top-eco` |
-| coverage | 90% lines and branches | top 99.3%, 98.4%; partition 99.5%, 97.8% | sign-off `coverage` |
-| mutants | 26 of 30, 14 of 20 | top 29 and 20, partition 30 and 19 | sign-off `mutants` |
-| power on the workload | | 99.4 and 99.3 mW (21.9 mW a partition) | sign-off `power` |
-| timing model against flat timing | | views optimistic by at most 0.142 ns between the top's registers, in both modes, on the ECO'd top | `make views` at `ffe5dcd` |
-| top's merged model against each mode's model | | equal at every port within 1 ps, 464 port checks in `func`, 466 in `shift` | `make views` at `ffe5dcd` |
+| target | limit | 8 carriers | ATR-12 | run |
+|---|---|---|---|---|
+| core clock, setup at 1.08 V, 125 C, 5% OCV | 6.451 ns, slack >= 0 | partition +0.300 ns, top +0.339 ns and +0.536 ns | partition +0.306 ns, top +0.300 ns | sign-off `slack` |
+| hold, slow and fast corners | slack >= 0 | partition +0.103 ns, top +0.161 ns and +0.161 ns | partition +0.109 ns, top +0.236 ns | sign-off `slack` |
+| shift mode at the top, on the partition view of both modes | slack >= 0 | setup +19.567 and +19.592 ns, hold +0.236 ns | setup +19.238 ns, hold +0.236 ns | sign-off `slack` |
+| flat timing, functional mode | slack >= 0 | setup +0.031 ns, hold +0.080 ns | setup +0.004 ns, hold +0.054 ns | `checks/flat.tcl` |
+| flat timing, shift mode | slack >= 0 | hold +0.080 ns | hold +0.054 ns | `checks/flat.tcl` |
+| throughput | 2 cycles per sample pair | 2.0 | 2.0 | bench `workload` |
+| end of period to merged error | <= 80 cycles | 40 | 48 | bench `workload` |
+| ECO: cells added, removed, start cells moved, nets rerouted | goals 240, 80, 0, 550 | 216, 73, 0, 492 | no ECO: `MERGE_MASK` is synthesized in | sign-off `frozen`, `goals` |
+| sample port to every mixer | equal, <= 5 cycles | 4 for all 8 channels | 4 for all 12 channels | `checks/latency.py` |
+| insertion delay | <= 5.1 ns | 3.438 and 3.437 ns | 3.788 ns | `checks/skew.tcl` |
+| skew in a partition, across the block | <= 0.6 ns, <= 0.8 ns | 0.106 ns, 0.683 ns over every clock pin, the SRAMs' included (both tops) | 0.155 ns, 0.710 ns with the 12 SRAMs | `checks/skew.tcl` |
+| outline | <= 7 mm2, about 2.2:1; goals 570,000 and 5,200,000 um2 (8 carriers), 860,000 and 7,000,000 um2 (ATR-12) | 5.09 mm2, 2.18:1; partition 557,280 um2 | 6.92 mm2, 2.19:1; partition 841,301 um2 | sign-off `placement`, `goals` |
+| partition utilization | 68% +/- 2 | 69.7% | 67.2% | sign-off `placement` |
+| channels between partitions | <= 50 um | 40.1 to 40.6 um | 40.3 um | `checks/util.sh` |
+| static IR drop | partition 1.0%, top 2.0% | 0.087%, 0.137% | 0.100%, 0.115% | sign-off `ir` |
+| scan chains | <= 1,000 flops | 893 (partition), 834 and 819 (top) | 782 (partition, 5 chains), 730 (top, 4 chains) | `checks/scanshift.py` |
+| global route of the top at the SRAM channels' exits | no overflow | one exit for both channels, 2 tracks over on a few gcells (`runs/closure.rst`) | A: 185 of 277 Metal3 tracks, B: 154 of 253, no gcell over; 13 tracks over inside the channels | `flow/scripts/exit_usage.py` |
+| manufacturability rules | 0 violations | 0 of each rule at both levels and on the ECO'd top | partition 0 of each rule; top 4 trunk-spacing shapes of one trunk net, 0 of the other rules (`signoff/pending`) | `checks/rules.py` |
+| DRC, LVS, antennas | clean | clean; top with the main rules (the extra rules are in `runs/signoff.rst`) | clean; top with the main rules, partition with the extra rules too | sign-off `drc`, `lvs`, `antenna` |
+| antenna rules with the diode counted layer by layer | 0 violations | 0 on the GDS of the partition, the base top and the ECO'd top | 0 on the GDS of both levels | `checks/antenna.sh` |
+| equivalence of each routed netlist with its RTL | proved | proved: partition in one job, base and ECO'd top in two links each (CI run at `a3de057`) | proved: partition in one job, top in two links (CI run at `f890682`) | `make equiv-part-layout equiv-top-layout equiv-top-eco` |
+| coverage | 90% lines and branches | top 99.3%, 98.4%; partition 99.5%, 97.8% | top 99.3%, 98.4%; partition 99.5%, 97.8% | sign-off `coverage` |
+| mutants | 26 of 30, 14 of 20 | top 29 and 20, partition 30 and 19 | top 29 and 20, partition 27 and 19 | sign-off `mutants` |
+| power on the workload |  | 99.4 and 99.3 mW (21.9 mW a partition) | 134.7 mW (30.4 mW a partition) | sign-off `power` |
+| timing model against flat timing |  | views optimistic by at most 0.142 ns between the top's registers, in both modes, on the ECO'd top | not run | `make views` at `ffe5dcd` |
+| top's merged model against each mode's model |  | equal at every port within 1 ps, 464 port checks in `func`, 466 in `shift` | not run | `make views` at `ffe5dcd` |
 
 Open limits are listed in `doc/integration.rst` (Open items).
 
 ## Building and testing
 
-The test command is `make check`, which CI runs through `.ci/run`: the
-testbench with coverage and mutants, the flow at full size through detailed
-routing at both levels, the ECO of release 1.1 on the routed top,
-sign-off's early checks on each placed layout and its layout and timing
-checks on each routed one, equivalence of the three routed netlists, and
-the floorplan and scan targets. A CI run at `776093b` took 23 minutes.
+The test command is `make check`, which CI runs through `.ci/run`. For each
+product it runs the testbench with coverage and mutants, the flow at full
+size through detailed routing at both levels, sign-off's early checks on each
+placed layout and its layout and timing checks on each routed one,
+equivalence of the routed netlists, and the floorplan and scan targets; for
+the 8-carrier product also the ECO of release 1.1 and the proof of the ECO'd
+netlist, and for ATR-12 the check of the SRAM channels' exits. The two
+products' partitions are built side by side on 8 and 7 threads, then their
+tops. A CI run (`.ci/run` on a clean clone of `f890682`, empty `HOME`) passed in
+53 minutes while a whole sign-off run and the project's checks shared the
+machine: both products' flows took 7 minutes side by side, the 8-carrier
+product's bench, ECO, sign-off checks and proofs 20, and ATR-12's 26, of
+which its top's sign-off layout checks took 13. That is over the 30 minutes
+that CI aims at.
 
 | command | result |
 |---|---|
@@ -108,8 +143,11 @@ the floorplan and scan targets. A CI run at `776093b` took 23 minutes.
 | `make equiv-top-eco` | the ECO'd netlist in the same two links, against the patched synthesis and RTL |
 | `make pictures pictures-routed pictures-eco` | the layout pictures in `runs/` |
 | `make -f checks/checks.mk checks-eco` | the project's own checks on the ECO'd top |
-| `make views` | hand-off views (GDS, LEF, Liberty per mode and merged, netlist, SPEF, SDC, rule report, manifest) and `model_accuracy.txt` in `build/views/` |
-| `make signoff` | everything rebuilt, the whole sign-off at each level, the project's own checks |
+| `make views` | hand-off views (GDS, LEF, Liberty per mode and merged, netlist, SPEF, SDC, rule report, manifest) and `model_accuracy.txt`, in `build/views/` for 8 carriers and `build/atr12/views/` for ATR-12 |
+| `make signoff` | everything rebuilt for both products, the whole sign-off at each of the five levels, the project's own checks |
+| `make PRODUCT=atr12 finish-part abstract-part finish-top` | ATR-12's sources in `build/atr12/src`, both levels to GDS in `build/atr12/flow/` |
+| `make -f checks/checks.mk checks PRODUCT=atr12` | the project's own checks on ATR-12 |
+| `make -f flow/flow.mk PRODUCT=atr12 exit-usage congestion-map` | tracks used at each SRAM channel's exit of the routed top, and `runs/atr12_top_congestion.png` |
 | `make -f checks/checks.mk checks` | the project's own checks on the routed layouts |
 | `python3 model/gen_cases.py` | the test cases, regenerated and replayed through the model |
 
@@ -142,6 +180,7 @@ the ECO's 216 cells and their nets alone.
 | `constraints/` | SDC by level and mode |
 | `flow/` | floorplan generator, flow settings and scripts for each stage |
 | `tools/` | the tool layer: synthesis script, make include, hooks, versions |
+| `products/` | the product files (8 carriers, ATR-12), ATR-12's bench and model patches |
 | `checks/` | the project's own checks |
 | `signoff/` | sign-off configurations, the specification's limits, open items |
 | `doc/` | specification, interfaces, design review, integration notes, verification |
