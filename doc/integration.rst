@@ -320,9 +320,12 @@ These ATR-12 items are open:
 - The top's global route ends 13 tracks over capacity, by one in each of 13
   gcells inside the SRAM channels, none at the channels' exits. Detailed
   routing ends with no violation (``runs/atr12.rst``).
-- Its hand-off views have not been written yet (``make views`` writes them),
-  and ``make signoff`` over both products has not been run from a clean
-  checkout.
+- ``make signoff`` over both products has not been run from a clean
+  checkout. ATR-12's views were written at ``778d727`` (``make
+  PRODUCT=atr12 product-views``). Between the top's registers its partition
+  views are optimistic by at most 0.185 ns against flat timing, on hold at
+  the slow corner, and its merged top model equals each mode's model at
+  every port within 1 ps.
 
 Clocks and ``axi_phase``
 ========================

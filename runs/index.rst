@@ -917,3 +917,13 @@ Closure runs
      - 0, 0
      - as above
      - ``signoff.rst``, ATR-12
+   * - ATR-12 views (``make PRODUCT=atr12 product-views`` at 778d727)
+     - both levels of ATR-12
+     - hand-off views, merged top model, model accuracy
+     - as the G10 top
+     - 0
+     - as the G10 top
+     - not recorded
+     - 0
+     - as above
+     - ``../doc/integration.rst``, Products

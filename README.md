@@ -29,9 +29,10 @@ and the project's checks passed on its routed levels (`runs/signoff.rst`,
 ATR-12), apart from 4 trunk-spacing shapes that the rule check finds on the
 top, listed in `signoff/pending`. The top's global route ends 13 tracks over
 capacity inside the SRAM channels and none at their exits. Still missing for
-the release: `make signoff` over both products from a clean checkout, the
-`--release` runs of the two ATR-12 levels, and ATR-12's hand-off views
-(`make views`, not yet run).
+the release: `make signoff` over both products from a clean checkout and
+the `--release` runs of the two ATR-12 levels. ATR-12's hand-off views were
+written by `make PRODUCT=atr12 product-views` at `778d727`, and their rule
+report carries the 4 trunk-spacing shapes.
 The 8-carrier product keeps building exactly as released: its final DEFs of
 `atr_part`, `atr_top` and the ECO'd top were rebuilt from a clean checkout
 of this work and compared byte for byte with those of release 1.1.1.
@@ -111,8 +112,8 @@ ATR-12), and its bench figures from sign-off's bench run.
 | coverage | 90% lines and branches | top 99.3%, 98.4%; partition 99.5%, 97.8% | top 99.3%, 98.4%; partition 99.5%, 97.8% | sign-off `coverage` |
 | mutants | 26 of 30, 14 of 20 | top 29 and 20, partition 30 and 19 | top 29 and 20, partition 27 and 19 | sign-off `mutants` |
 | power on the workload |  | 99.4 and 99.3 mW (21.9 mW a partition) | 134.7 mW (30.4 mW a partition) | sign-off `power` |
-| timing model against flat timing |  | views optimistic by at most 0.142 ns between the top's registers, in both modes, on the ECO'd top | not run | `make views` at `ffe5dcd` |
-| top's merged model against each mode's model |  | equal at every port within 1 ps, 464 port checks in `func`, 466 in `shift` | not run | `make views` at `ffe5dcd` |
+| timing model against flat timing |  | views optimistic by at most 0.142 ns between the top's registers, in both modes, on the ECO'd top | views optimistic by at most 0.185 ns between the top's registers (hold, slow corner), 0.078 ns on setup; `make PRODUCT=atr12 product-views` at `778d727` | `make views` at `ffe5dcd` |
+| top's merged model against each mode's model |  | equal at every port within 1 ps, 464 port checks in `func`, 466 in `shift` | equal at every port within 1 ps, 500 port checks in `func`, 502 in `shift` (same run) | `make views` at `ffe5dcd` |
 
 Open limits are listed in `doc/integration.rst` (Open items).
 
