@@ -54,7 +54,7 @@ FLOORPLAN_SCRIPTS := tracks.tcl fastroute.tcl floorplan_setup.tcl post_floorplan
 PLACE_SCRIPTS := scan_stitch.tcl padding.tcl
 CTS_SCRIPTS := padding.tcl post_cts.tcl clock_trunks.tcl strap_clearance.tcl
 ROUTE_SCRIPTS := pre_global_route.tcl post_global_route.tcl strap_clearance.tcl fastroute.tcl padding.tcl trunk_nets.tcl \
-	route_trunks.tcl
+	route_trunks.tcl trunk_clearance.tcl
 
 # A product other than the default sets flow variables in its file, which
 # placement and the stages after it read.

@@ -57,6 +57,7 @@ export GRT_LAYER_ADJUSTMENTS = Metal2 0.6 Metal3 0.15 Metal4 0.15
 export PRE_GLOBAL_ROUTE_TCL = $(ATR_FLOW)/scripts/pre_global_route.tcl
 export POST_GLOBAL_ROUTE_TCL = $(ATR_FLOW)/scripts/post_global_route.tcl
 export PRE_DETAIL_ROUTE_TCL = $(ATR_FLOW)/scripts/route_trunks.tcl
+export POST_DETAIL_ROUTE_TCL = $(ATR_FLOW)/scripts/trunk_clearance.tcl
 export DETAILED_ROUTE_ARGS = -bottom_routing_layer $(MIN_ROUTING_LAYER) -droute_end_iter 64 -verbose 1 \
   -drc_report_iter_step 5
 

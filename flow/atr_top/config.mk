@@ -78,6 +78,7 @@ export GLOBAL_ROUTE_ARGS = -congestion_iterations 60 -congestion_report_iter_ste
 export PRE_GLOBAL_ROUTE_TCL = $(ATR_FLOW)/scripts/pre_global_route.tcl
 export POST_GLOBAL_ROUTE_TCL = $(ATR_FLOW)/scripts/post_global_route.tcl
 export PRE_DETAIL_ROUTE_TCL = $(ATR_FLOW)/scripts/route_trunks.tcl
+export POST_DETAIL_ROUTE_TCL = $(ATR_FLOW)/scripts/trunk_clearance.tcl
 export DETAILED_ROUTE_ARGS = -bottom_routing_layer $(MIN_ROUTING_LAYER) -droute_end_iter 64 -verbose 1 \
   -drc_report_iter_step 5
 
