@@ -177,7 +177,7 @@ equiv-part-layout: $(LAYOUT_PART_NETLIST) $(PART_DIR)/atr_part.v
 # read.
 equiv-top-layout: $(LAYOUT_TOP_NETLIST) $(TOP_DIR)/atr_top.v
 	$(call equiv_run,atr_top,$(TOP_DIR),$(TOP_DIR)/atr_top.v,$(TOP_LIBS))
-	$(call equiv_gate_run,atr_top,$(TOP_DIR)/eqcheck-layout,$(TOP_DIR)/atr_top.v,$<,$(TOP_LIBS),$(TOP_DIR)/ref.v.boxes)
+	$(call equiv_gate_run,atr_top,$(TOP_DIR)/equiv-layout,$(TOP_DIR)/atr_top.v,$<,$(TOP_LIBS),$(TOP_DIR)/ref.v.boxes)
 
 -include flow/flow.mk
 -include checks/checks.mk

@@ -146,7 +146,7 @@ ECO_EQUIV_NETLIST ?= $(ECO_WORK)/final/atr_top.v
 .PHONY: equiv-top-eco
 equiv-top-eco: $(ECO_EQUIV_NETLIST) $(ECO_SYNTH)/atr_top.v
 	$(call equiv_run,atr_top,$(ECO_SYNTH),$(ECO_SYNTH)/atr_top.v,$(TOP_LIBS))
-	$(call equiv_gate_run,atr_top,$(ECO_SYNTH)/eqcheck-layout,$(ECO_SYNTH)/atr_top.v,$<,$(TOP_LIBS),$(ECO_SYNTH)/ref.v.boxes)
+	$(call equiv_gate_run,atr_top,$(ECO_SYNTH)/equiv-layout,$(ECO_SYNTH)/atr_top.v,$<,$(TOP_LIBS),$(ECO_SYNTH)/ref.v.boxes)
 
 # CONTINUOUS INTEGRATION
 # The patches must apply, and the ECO's route must be clean and keep the
