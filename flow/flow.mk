@@ -119,7 +119,7 @@ endef
 PLAN_PRODUCT = --package $(PRODUCT_SRC)/rtl/atr_pkg.sv --growth $(PART_GROWTH) --hold-columns $(HOLD_COLUMNS) \
 	--sram-rows $(or $(SRAM_ROWS),4) $(if $(SRAM_CHANNEL),--sram-channel $(SRAM_CHANNEL)) \
 	$(if $(SRAM_COLUMN_GAP),--sram-column-gap $(SRAM_COLUMN_GAP)) $(if $(BAND),--band $(BAND)) \
-	$(if $(NORTH_MARGIN),--north-margin $(NORTH_MARGIN))
+	$(if $(NORTH_MARGIN),--north-margin $(NORTH_MARGIN)) $(if $(SUPPLY_STACK_STEP),--stack-step $(SUPPLY_STACK_STEP))
 
 $(PART_PLAN): $(PART_NETLIST) $(SCRIPTS)/floorplan.py $(PRODUCT_SRC)/rtl/atr_pkg.sv $(ATR_ROOT)/products/$(PRODUCT).mk
 	python3 $(SCRIPTS)/floorplan.py part --netlist $(PART_NETLIST) $(PLAN_PRODUCT) --out $(@D)

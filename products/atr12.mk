@@ -51,3 +51,9 @@ STRAP_HOLD_MOVED := 1
 # wires of the shared strobe bits left 8 mask pins of one SRAM at 0.625 ns
 # against the Liberty's 0.595 ns at the slow corner.
 TOP_SLEW_MARGIN := 20
+
+# The top's supply stacks every 6.72 um along each Metal4 strap, not 3.36 um.
+# Each stack's Metal5 pad takes three free tracks over the strap, and with a
+# stack every 3.36 um the SRAM channels and the band ended one track short of
+# capacity at the stripes nearest the hold columns.
+SUPPLY_STACK_STEP := 4

@@ -420,6 +420,8 @@ def plan_top(args):
     })
     if hold_columns:
         plan.update({"sram_rows": len(rows), "hold_columns": hold_columns, "sram_inputs_at_pins": 1})
+    if args.stack_step:
+        plan["supply_stack_step"] = args.stack_step
     if width * height > MAX_DIE_UM2:
         print("WARNING: die of %.2f mm2 is over the outline budget of %.1f mm2"
               % (width * height / 1e6, MAX_DIE_UM2 / 1e6))
@@ -479,6 +481,8 @@ def emit(folder, plan, die, core, pins, macros):
                 "{%s}" % " ".join("%.3f" % v for v in bank) for bank in plan.get(key, []))))
         if plan.get("sram_inputs_at_pins"):
             out.write("set ::plan_sram_inputs_at_pins 1\n")
+        if plan.get("supply_stack_step"):
+            out.write("set ::plan_supply_stack_step %d\n" % plan["supply_stack_step"])
         if plan.get("hold_columns"):
             out.write("set ::plan_hold_columns {%s}\n" % " ".join(
                 "{{%s} {%s}}" % (" ".join("%.3f" % v for v in column["box"]),
@@ -509,6 +513,8 @@ def main():
     parser.add_argument("--sram-column-gap", type=float, default=SRAM_COLUMN_GAP,
                         help="gap between two SRAM columns, um")
     parser.add_argument("--band", type=float, default=BAND, help="height of the band, um")
+    parser.add_argument("--stack-step", type=int, choices=[2, 4, 6, 8], default=None,
+                        help="Via4 and TopVia1 stacks at the top every this many reserved Metal5 pitches (2 by default)")
     args = parser.parse_args()
     PACKAGE, GROWTH, HOLD_COLUMNS = args.package, args.growth, args.hold_columns
     if args.sram_channel:

@@ -119,7 +119,16 @@ proc straps { net layer } {
 
 # STACKS BETWEEN RESERVED TRACKS
 # A TopVia1 needs a 0.62 um Metal5 pad, which fits only midway between two
-# reserved tracks. One stack is placed every 3.36 um along each strap.
+# reserved tracks. One stack is placed every 3.36 um along each strap, or as
+# the plan sets.
+# Each pad takes the three free Metal5 tracks beside it over the strap's
+# width, so every 3.36 um halves the horizontal Metal5 capacity at each
+# stripe. At the 12-table top that left the SRAM channels and the band one
+# track short of capacity at the stripes before the hold columns.
+set stack_step 2
+if { [info exists ::plan_supply_stack_step] } {
+  set stack_step $::plan_supply_stack_step
+}
 set stacks 0
 foreach name {VDD VSS} {
   set net [$block findNet $name]
@@ -136,7 +145,7 @@ foreach name {VDD VSS} {
       set high [expr { min($y1, $sy1) }]
       set center_x [expr { ($x0 + $x1) / 2 }]
       set cuts [expr { ($x1 - $x0 - 2 * round(0.2 * $units)) / $cut_pitch / 2 }]
-      for { set k [expr { $low / $pitch }] } { $k * $pitch < $high } { incr k 2 } {
+      for { set k [expr { $low / $pitch }] } { $k * $pitch < $high } { incr k $stack_step } {
         set y [expr { $k * $pitch + $pitch / 2 }]
         if { $y - $pad_half < $low || $y + $pad_half > $high } {
           continue
