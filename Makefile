@@ -255,14 +255,26 @@ flows:
 # Every level of both products rebuilt from this checkout, the ECO'd top
 # included, the whole sign-off run at each level (each partition first, since
 # its top's run needs its verdict), and the project's own checks on both tops
-# of the default product and on ATR-12.
+# of the default product and on ATR-12. The sign-off runs go one at a time.
+# The checks read only the built layouts, so they run beside them, with their
+# output in build/logs/signoff_checks.log.
+.PHONY: signoff-runs signoff-checks
 signoff: flows
 	$(MAKE) eco
+	$(MAKE) --no-print-directory signoff-checks > $(FLOW_LOGS)/signoff_checks.log 2>&1 & checks=$$!; \
+		$(MAKE) --no-print-directory signoff-runs || failed="sign-off runs"; \
+		wait $$checks || { tail -40 $(FLOW_LOGS)/signoff_checks.log; failed="$$failed checks"; }; \
+		test -z "$$failed" || { echo "signoff: failed:$$failed"; exit 1; }; \
+		grep '^CHECKS ' $(FLOW_LOGS)/signoff_checks.log
+
+signoff-runs:
 	$(SIGNOFF) run signoff/atr_part.toml
 	$(SIGNOFF) run signoff/atr_top.toml
 	$(SIGNOFF) run signoff/atr_top_eco.toml
 	$(SIGNOFF) run signoff/atr12_part.toml
 	$(SIGNOFF) run signoff/atr12_top.toml
+
+signoff-checks:
 	$(MAKE) checks
 	$(MAKE) -f checks/checks.mk checks-eco
 	$(MAKE) -f checks/checks.mk checks PRODUCT=atr12
