@@ -241,6 +241,20 @@ report-top: router-check
 clean-top:
 	rm -rf $(ATR_BUILD)/atr_top
 
+# FLAT TIMING BEFORE DETAILED ROUTING
+# Each level's netlist and estimated wires at global route, for
+# make -f checks/checks.mk check-flat LAYOUT_STAGES=5_1_grt.
+GRT_LIBS_SLOW := $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+.PHONY: grt-parasitics
+grt-parasitics: router-check
+	LIBS="$(GRT_LIBS_SLOW)" $(call router_session,atr_part,$(PART_RESULTS)) $(SCRIPTS)/grt_parasitics.tcl \
+		> $(ATR_BUILD)/atr_part/grt_parasitics.log 2>&1 || { tail $(ATR_BUILD)/atr_part/grt_parasitics.log; exit 1; }
+	LIBS="$(GRT_LIBS_SLOW) $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_256x32_c2_bm_bist_slow_1p08V_125C.lib \
+		$(PART_ABSTRACT)/atr_part_func_slow.lib" $(call router_session,atr_top,$(TOP_RESULTS)) \
+		$(SCRIPTS)/grt_parasitics.tcl > $(ATR_BUILD)/atr_top/grt_parasitics.log 2>&1 \
+		|| { tail $(ATR_BUILD)/atr_top/grt_parasitics.log; exit 1; }
+	ls -l $(PART_RESULTS)/5_1_grt.v $(PART_RESULTS)/5_1_grt.spef $(TOP_RESULTS)/5_1_grt.v $(TOP_RESULTS)/5_1_grt.spef
+
 # STAGE REPORTS
 # Timing, overflow and router violations of one level at one stage, for
 # example make -f flow/flow.mk stage-report LEVEL=atr_part STAGE=5_route.
