@@ -281,12 +281,12 @@ products.
        its own, with a wider gap east of the block. The arrangement of the 12
        macros is chosen from a global route of the ATR-12 top.
      - global route of the ATR-12 top with the usage at every exit recorded,
-       no overflow, congestion map in ``runs/``: met at the exits, where no
-       gcell overflows (channel A uses 185 of 277 Metal3 tracks, B 154 of
-       253). Not met inside the channels: the final route ends 13 tracks
-       over, by one in each of 13 gcells, most in one column under a
-       TopMetal1 stripe. Detailed routing ends with no violation
-       (``runs/atr12.rst``)
+       no overflow, congestion map in ``runs/``: met at the exits and in the
+       channels, where no gcell overflows (channel A uses 200 of 277 Metal3
+       tracks at its exit, B 148 of 253), once the top's supply stacks stand
+       every 6.72 um. Not met in full: one gcell edge in the band over
+       ``u_part2`` ends one track over, after three attempts to clear it.
+       Detailed routing ends with no violation (``runs/atr12.rst``)
    * - 24
      - ``SCAN_CHAINS_PART`` and ``SCAN_CHAINS_TOP`` are constants (3 and 3) in
        ``atr_pkg``. With ``CHANNELS_PER_PART`` alone set to 3, the partition's
@@ -318,5 +318,6 @@ products.
        and the README gives its time.
      - CI time of the first ATR-12 landing in the run index: measured on a
        clean clone of the landing's flow commit, 53 minutes while a sign-off
-       run shared the machine, over the 30 minutes that CI aims at
-       (``runs/index.rst``)
+       run shared the machine, over the 30 minutes that CI aims at. At
+       release 2.0 (``f95d9cf``) the same run took 26 minutes while
+       ``make signoff`` shared the machine (``runs/index.rst``)

@@ -310,22 +310,27 @@ and pin positions) are those of the 8-carrier block. ATR-12's own are:
    * - scan chains
      - 5 of 781 or 782 flops under each partition, 4 of 730 at the top
    * - power on the workload
-     - 134.7 mW, 30.4 mW a partition (sign-off ``power``)
+     - 135.1 mW, 30.4 mW a partition (sign-off ``power``)
 
-These ATR-12 items are open:
+ATR-12 is signed off as release 2.0, and the project's rule check reports no
+violation of any rule at either level. These ATR-12 items are open:
 
-- The project's rule check finds 4 trunk-spacing shapes on one trunk net of
-  the routed top (``signoff/pending``, ``manufacturing_rules_atr12``).
-  Every other rule is met at both levels.
-- The top's global route ends 13 tracks over capacity, by one in each of 13
-  gcells inside the SRAM channels, none at the channels' exits. Detailed
-  routing ends with no violation (``runs/atr12.rst``).
-- ``make signoff`` over both products has not been run from a clean
-  checkout. ATR-12's views were written at ``778d727`` (``make
-  PRODUCT=atr12 product-views``). Between the top's registers its partition
-  views are optimistic by at most 0.185 ns against flat timing, on hold at
-  the slow corner, and its merged top model equals each mode's model at
-  every port within 1 ps.
+- The top's global route ends one track over the router's adjusted capacity
+  on one Metal5 gcell edge in the band over ``u_part2``, where the sample bus
+  passes the back end's result capture and the rotation logic behind it. The
+  edge still has free tracks, and the SRAM channels and their exits have no
+  overflow. Three attempts to clear it failed (``runs/atr12.rst``, Global
+  route of the top). Detailed routing ends with no violation.
+- As at 8 carriers, the top's DRC in ``make signoff`` and in the release run
+  uses the kit's main rules only. The extra rule sets were not run on
+  ATR-12's top GDS. The partition passes them in its whole run.
+
+ATR-12's views were written by ``make views`` on the layouts of release 2.0
+(``f95d9cf``). On the paths between the top's registers through the
+partitions' pins, its partition views are optimistic against flat timing by
+at most 0.164 ns in setup and 0.110 ns in hold, in both modes (0.142 and
+0.081 ns at 8 carriers), and its merged top model equals each mode's model
+at every port within 1 ps.
 
 Clocks and ``axi_phase``
 ========================

@@ -703,6 +703,18 @@ straps run under every TopMetal1 stripe and tie all Metal1 rails together,
 and the Via4 and TopVia1 stacks sit only between reserved Metal5 tracks. The
 static IR-drop limit is shared out as 1.0% in a partition and 2.0% at the top.
 
+A stack's 0.62 um Metal5 pad takes the three free tracks between two reserved
+ones over the strap's 2.2 um width. With a stack every 3.36 um along each
+strap, as at 8 carriers, horizontal Metal5 loses half its free tracks at
+every TopMetal1 stripe, one every 37.8 um. ATR-12's top carries six tables'
+read data along each SRAM channel, and its global route ended one track over
+capacity at two stripes over the third SRAM column. Its top places a stack
+every 6.72 um (``SUPPLY_STACK_STEP`` in ``products/atr12.mk``), which leaves
+a quarter of the free tracks to the pads. The top's own cells draw about
+11 mW, so the 9,804 stacks that remain carry far more than they need. The
+flow's estimate of the top's static drop is 0.086%, and sign-off reads
+0.115%, as before the change.
+
 Manufacturability rules
 =======================
 

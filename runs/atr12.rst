@@ -158,12 +158,42 @@ at the end of its congestion rounds.
      - 23 on 23
      - one gcell column inside both channels at x 1262 um, over by 1;
        none at the exits
-   * - G10 (final)
+   * - G10
      - repair at the top aims at 80% of the slew limit (below)
      - 6.916 mm2
      - 13 on 13
      - one gcell column inside both channels at x 1262 um, over by 1;
        none at the exits
+   * - G11
+     - trunk clearance after the antenna cure (below); the global route is
+       that of G10
+     - 6.916 mm2
+     - 13 on 13
+     - as G10
+   * - G12 (final)
+     - the top's supply stacks every 6.72 um along each Metal4 strap, not
+       every 3.36 um
+     - 6.916 mm2
+     - 1 on 1
+     - one gcell edge in the band over ``u_part2`` at x 2016 um, over by 1;
+       none in the channels
+   * - G12 trial
+     - stacks every 10.08 um
+     - 6.916 mm2
+     - 2 on 2
+     - the same gcell column in the band; not kept
+   * - G13 trial
+     - cells outside the register banks at most 40% of the band, by partial
+       placement blockages
+     - 6.916 mm2
+     - none: detailed placement failed
+     - not kept
+   * - G14 trial
+     - result capture registers held north of the band
+     - 6.916 mm2
+     - 81 on 64
+     - the channel between ``u_part1`` and ``u_part2`` at the partitions'
+       north edge; not kept
 
 Causes, read from the congestion reports:
 
@@ -183,7 +213,37 @@ Causes, read from the congestion reports:
   on a gcell boundary.
 - The overflow left in G9 and G10 lies mostly in one gcell column, where a
   TopMetal1 stripe crosses both channels and its Via4 and TopVia1 stacks take
-  Metal5 tracks.
+  Metal5 tracks. Each stack's 0.62 um pad blocks the three free tracks
+  between two reserved ones over the strap, and with a stack every 3.36 um
+  half of Metal5's free tracks are lost at every stripe, one every 37.8 um.
+  The column at x 1262 um lies over the third SRAM column, where each
+  channel already carries most of its six tables' read data on the way east
+  to its hold column. G12 places a stack every
+  6.72 um, which by that count gives back about three tracks a gcell at each
+  stripe. The channels then have no overflow (in G10 their capacity there
+  was 20 to 21 and their usage up to 21).
+- The edge left in G12, in the band over ``u_part2`` at x 2016 um, is over
+  the router's adjusted capacity on Metal5 (10% held back at the top) and
+  still has free tracks. Of the 21 nets through it, 7 are R2 data and
+  control nets on their way from the repeaters at x 1690 to 1750 um to the
+  R2 banks of ``u_part2`` and ``u_part3``, and most of the others belong to
+  the back end's result capture (``u_backend.u_seq``, 131 of its 158 cells in
+  the band) and the rotation logic that it feeds. That logic fills the band
+  to 60% to 70% from x 1800 to 2052 um, where the sample bus passes. With
+  fewer stacks (G12 trial) the edge stays, so the stacks do not set it.
+- G13 limited the band outside the register banks to 40% cell density by
+  partial placement blockages. Global placement left the band at 50% to 67%
+  over the same columns, and detailed placement treated the blockages as
+  full ones and could not legalize the R2 bank of ``u_part1``
+  (``DPL-0036``). The change was dropped.
+- G14 held the result capture registers in a region north of the band, east
+  of the hold columns (x 1790 to 2290 um, y 1060 to 1150 um). The result
+  wires from the partitions then crossed the band upright and overflowed in
+  the channel between ``u_part1`` and ``u_part2`` at the partitions' north
+  edge (64 edges, 81 tracks over). The change was dropped.
+- After the three attempts (G12 trial, G13, G14) the single track is left
+  open. The detailed router clears it with no violation, and the exits have
+  no overflow.
 
 Usage at the exits of the routed top (``make -f flow/flow.mk PRODUCT=atr12
 exit-usage``), counted as horizontal wires across the block's east edge between
@@ -201,15 +261,19 @@ the pin edges of the rows that face each channel:
    * - A
      - 1177.2 to 1293.6 um
      - 0 to 5
-     - 185 of 277
-     - 136 of 207
+     - 200 of 277
+     - 145 of 207
      - none
    * - B
      - 1541.7 to 1648.1 um
      - 6 to 11
-     - 154 of 253
-     - 98 of 189
+     - 148 of 253
+     - 138 of 189
      - none
+
+These are G12's figures. In G10 channel A used 185 and 136 tracks and B 154
+and 98. With more free Metal5 at the stripes, both exits now carry more wires
+on Metal5.
 
 The map of the gcells that the final route left over capacity is
 ``atr12_top_congestion.png``, drawn by ``make -f flow/flow.mk PRODUCT=atr12
@@ -244,6 +308,21 @@ Tree, supply and slew fixes
   Liberty's 0.595 ns at the slow corner, on the extracted wires of the shared
   strobe bits. Repair at the top now aims at 80% of the limit
   (``TOP_SLEW_MARGIN``), and the check passes (G10).
+- The G10 top had 4 trunk-spacing shapes in the project's rule check, where
+  the G9 top had none. Scan net ``net8824`` ran on Metal3 past the output pin
+  of ``g_table[3]``'s capture gate, whose net ``_01138_`` is a trunk, and
+  the router's antenna cure cut it there and bridged it on Metal4, 0.31 to
+  0.38 um from the trunk's Via3 landing (0.42 um needed). The main pass
+  holds the trunks behind blockages grown by the plain spacing, but the
+  antenna cure runs in the flow's own route after the trunks are released,
+  and its bridges keep only the plain spacing. A new step after detailed
+  routing (``flow/scripts/trunk_clearance.tcl``) finds every signal net
+  within twice the spacing of a trunk shape on a trunk layer, removes its
+  wire and routes it again with the trunks held behind their blockages, and
+  stops the flow if one is left. In G11 it rerouted ``net8824`` and the rule
+  check passed at both levels. In G12 it rerouted ``axi_wdata[10]`` in the
+  same way. On every other level of both products it finds no net, and their
+  DEFs did not change.
 
 The 8-carrier product sets none of these, and no short stack lies by a
 reserved track in its layouts, so its final DEFs of ``atr_part``, ``atr_top``
@@ -288,9 +367,9 @@ with the partition's timing views.
      - 63%
      -
    * - ``atr_top``
-     - routed
-     - +0.43 ns
-     - +0.20 ns (fast)
+     - routed (G12)
+     - +0.44 ns
+     - +0.07 ns (fast, ``scan_in[20]`` into ``u_samp.r1_data_q[4]``)
      - 64%
      - 0
 
@@ -300,7 +379,7 @@ carriers. At the top it is the table index into ``g_table[0]``'s address
 register, which now sits at the SRAM pins at the block's west end, about
 1.4 mm from the snapshot logic. Placement's own repair leaves it at -0.29 ns,
 and the repairs after the tree and the global route close it; the routed top
-meets every path with +0.43 ns.
+meets every path with +0.44 ns (G12, +0.43 ns in G10).
 
 Flat timing of the routed levels (``checks/flat.tcl``, every partition
 instance linked with its netlist and extracted wires) is met with +0.004 ns
@@ -311,5 +390,54 @@ than its capture, with 0.33 ns of that given back as reconvergence
 pessimism. The partition alone, with its own clock arrival, meets it with
 +0.31 ns. At 8 carriers the worst flat path is the CIC integrator's carry
 into ``u_part0/g_chan[0].u_channel.u_cic.u_integ_i.parked3[31]``, +0.03 ns.
-Flat timing was not run before detailed routing, because the flat script
-needs the extracted wires of both levels and fails without them.
+Flat timing before detailed routing reads each level at its global-route
+stage, with the stage's netlist and its wires estimated from the global
+routes (``make -f flow/flow.mk PRODUCT=atr12 grt-parasitics``, then ``make
+-f checks/checks.mk PRODUCT=atr12 check-flat LAYOUT_STAGES=5_1_grt``). The
+trees are built by then, so clocks are propagated.
+
+.. list-table::
+   :header-rows: 1
+
+   * - product
+     - setup, slow
+     - hold, slow and fast
+     - worst setup endpoint
+   * - ATR-12, global route
+     - -0.182 ns (TNS -19.0 ns)
+     - +0.221 ns, +0.055 ns
+     - ``u_partN/g_chan[2].u_channel.u_corr.term[10]``, every partition
+   * - ATR-12, routed
+     - +0.004 ns
+     - +0.054 ns (fast)
+     - the same endpoint in ``u_part1``
+   * - 8 carriers, global route
+     - -0.138 ns (TNS -4.35 ns)
+     - +0.294 ns, +0.082 ns
+     - ``u_partN/g_chan[1].u_channel.u_corr.term[15]``
+   * - 8 carriers, routed
+     - +0.031 ns
+     - +0.080 ns
+     - the CIC integrator's carry into ``u_part0``'s ``parked3[31]``
+
+Shift mode passes at global route in both products (ATR-12: setup +19.56
+ns, hold +0.221 and +0.055 ns). Both products' worst paths before detailed
+routing are the correlator's products inside the partitions, limited by
+their 34 cells of logic and a launch clock later than the capture clock. The
+estimate from global routes reads them at least 0.17 ns worse than the
+extracted wires of the routed layouts, which meet them (ATR-12's endpoint by
+0.186 ns). Neither product
+changed for these figures: they are reports on the stage databases of the
+final flow.
+
+8-carrier product unchanged
+===========================
+
+The release must leave the 8-carrier product building exactly as released.
+After the trunk clearance step, the stack step and the sign-off target's
+change, a clean checkout of ``ffe5dcd`` (release 1.1.1) was built with ``make
+finish-part abstract-part finish-top eco``, and its final DEFs were compared
+with ``cmp`` against those that ``make signoff`` built from a clean checkout
+of ``f95d9cf``. The partition's, the base top's and the ECO'd top's DEFs are
+byte-identical. The trunk clearance step runs at every level and finds no net
+on them, and the stack step is set only in ATR-12's product file.

@@ -927,3 +927,123 @@ Closure runs
      - 0
      - as above
      - ``../doc/integration.rst``, Products
+   * - G11: ``atr12_top`` with trunk clearance after the antenna cure
+     - ``atr_top`` (12 carriers)
+     - routed, rule check 0 at both levels (one net rerouted)
+     - as G10
+     - 0
+     - as G10
+     - 13 tracks on 13 edges
+     - 0
+     - 6.916 mm2
+     - ``atr12.rst``, Tree, supply and slew fixes
+   * - G12: ``atr12_top`` with a supply stack every 6.72 um
+     - ``atr_top`` (12 carriers)
+     - routed (the final top of release 2.0)
+     - +0.44 ns (flow)
+     - 0
+     - +0.07 ns (flow, fast)
+     - 1 track on 1 edge, in the band
+     - 0
+     - 6.916 mm2
+     - ``atr12.rst``, Global route of the top
+   * - G12 trial: a supply stack every 10.08 um
+     - ``atr_top`` (12 carriers)
+     - global route
+     - not recorded
+     - not recorded
+     - not recorded
+     - 2 tracks on 2 edges, in the band
+     - not run
+     - 6.916 mm2
+     - ``atr12.rst``, Global route of the top
+   * - G13 trial: at most 40% of the band for cells outside the register banks
+     - ``atr_top`` (12 carriers)
+     - detailed placement failed (``DPL-0036``)
+     - not reached
+     - not reached
+     - not reached
+     - not reached
+     - not run
+     - 6.916 mm2
+     - ``atr12.rst``, Global route of the top
+   * - G14 trial: result capture registers held north of the band
+     - ``atr_top`` (12 carriers)
+     - global route
+     - not read
+     - not read
+     - not read
+     - 81 tracks on 64 edges, between ``u_part1`` and ``u_part2``
+     - not run
+     - 6.916 mm2
+     - ``atr12.rst``, Global route of the top
+   * - flat timing at global route, ATR-12 (G12)
+     - both levels, flat
+     - global route, wires estimated from the routes
+     - -0.182 ns
+     - -19.0 ns
+     - +0.055 ns (fast)
+     - as G12
+     - not run
+     - as G12
+     - ``atr12.rst``, Placement and routing
+   * - flat timing at global route, 8 carriers
+     - both levels, flat
+     - global route, wires estimated from the routes
+     - -0.138 ns
+     - -4.35 ns
+     - +0.082 ns (fast)
+     - as released
+     - not run
+     - as released
+     - ``atr12.rst``, Placement and routing
+   * - 8-carrier layouts of ``ffe5dcd`` rebuilt from a clean checkout
+     - ``atr_part``, ``atr_top``, ECO'd top
+     - routed; final DEFs byte-identical to those of ``make signoff`` at ``f95d9cf``
+     - as released
+     - 0
+     - as released
+     - as released
+     - 0
+     - as released
+     - ``atr12.rst``, 8-carrier product unchanged
+   * - CI run at f95d9cf (``.ci/run``, empty ``HOME``)
+     - both products
+     - passed in 26 minutes (1528 s) while ``make signoff`` shared the machine
+     - as G12 and as released
+     - 0
+     - as G12 and as released
+     - as G12
+     - 0, 0
+     - as above
+     - ``../README.md``, Building and testing
+   * - ``make signoff`` at f95d9cf (clean checkout, empty ``build/``)
+     - every level of both products
+     - SIGNOFF PASS at all five levels, CHECKS PASS on both products, in 91 minutes
+     - ATR-12 top +0.369 ns, partition +0.306 ns
+     - 0
+     - ATR-12 top +0.200 ns, partition +0.109 ns
+     - as G12
+     - 0 at every level
+     - 6.916 mm2, 841,301 um2
+     - ``signoff.rst``, Release 2.0
+   * - release runs at f95d9cf (``--release``, ``atr12_part`` then ``atr12_top``)
+     - both levels of ATR-12
+     - SIGNOFF PASS at both, release bars met
+     - +0.306 ns, +0.369 ns
+     - 0
+     - +0.109 ns, +0.200 ns
+     - as G12
+     - 0
+     - 841,301 um2, 6.916 mm2
+     - ``signoff.rst``, Release 2.0
+   * - ``make views`` at f95d9cf
+     - both levels of both products
+     - hand-off views, merged top models, model accuracy
+     - as released
+     - 0
+     - as released
+     - as G12
+     - 0
+     - as released
+     - ``../doc/integration.rst``, Products

@@ -7,12 +7,103 @@ builds from the checkout, the partition first, since the top's ``levels``
 check needs the partition's verdict on the same GDS and RTL. The figures
 below are recorded in ``runs/signoff.csv`` (``signoff run ... --record``).
 
+Release 2.0: ``make signoff`` at f95d9cf
+========================================
+
+``make signoff`` was run from a clean clone of ``f95d9cf`` with an empty
+``build/``. It rebuilt every level of both products (the 8-carrier partition,
+base top and ECO'd top, ATR-12's partition and top), ran the whole sign-off at
+each of the five levels one after another, and ran the project's checks on
+both tops of the 8-carrier product and on ATR-12 beside them. It took
+91 minutes, while a CI run shared the machine for 26 minutes, a DRC run with
+the kit's extra rules from its 66th minute, and short flow runs of the top
+at times::
+
+    SIGNOFF PASS atr_part: 29 passed; not applicable: frozen, macros, rebuilt, levels, faults
+    SIGNOFF PASS atr_top: 31 passed; not applicable: frozen, rebuilt, faults
+    SIGNOFF PASS atr_top-eco: 32 passed; not applicable: rebuilt, faults
+    SIGNOFF PASS atr12_part: 29 passed; not applicable: frozen, macros, rebuilt, levels, faults
+    SIGNOFF PASS atr12_top: 31 passed; not applicable: frozen, rebuilt, faults
+    CHECKS PASS
+    CHECKS PASS
+    CHECKS PASS
+
+The three ``CHECKS PASS`` lines are the 8-carrier product, its ECO'd top and
+ATR-12. The final DEFs of the 8-carrier partition, base top and ECO'd top are
+byte-identical to those built from a clean checkout of release 1.1.1
+(``ffe5dcd``), and every figure of those three levels equals release 1.1.1's.
+
+.. list-table:: ATR-12 figures of that run
+   :header-rows: 1
+
+   * - figure
+     - ``atr12_part``
+     - ``atr12_top``
+   * - setup slack, slow corner, ``func``
+     - +0.306 ns
+     - +0.369 ns
+   * - hold slack, worst corner
+     - +0.109 ns
+     - +0.200 ns
+   * - shift mode, setup and hold
+     - +24.308 ns, +0.109 ns
+     - +19.219 ns, +0.200 ns
+   * - clock latency, skew, port skew
+     - 1.408 ns, 0.125 ns, 0.063 ns
+     - 3.210 ns, 0.449 ns, 0.254 ns
+   * - cells placed, area, utilization
+     - 35,179, 841,301 um2, 67.2%
+     - 27,284, 6,915,806 um2, 64.3%
+   * - power on the workload, IR drop
+     - 30.4 mW, 0.100%
+     - 135.1 mW, 0.115%
+   * - coverage, mutants
+     - 99.5% and 97.8%, 27 of 30 and 19 of 20
+     - 99.3% and 98.4%, 29 of 30 and 20 of 20
+   * - bench
+     - 2.0 cycles per sample pair, merge latency 48 cycles
+     - 2.0 cycles per sample pair, merge latency 48 cycles
+   * - router violations, DRC, LVS
+     - 0, 0, clean
+     - 0, 0 (main rules), clean
+
+The project's checks on ATR-12 in the same run: latency 4 register stages
+from the sample port to all 12 mixers; utilization 67.2% and channels of
+40.3 um; insertion at most 3.635 ns, skew 0.155 ns in each partition and
+0.646 ns over the block's 18,564 clock pins with the 12 SRAMs; flat timing
++0.004 ns setup and +0.054 ns hold (functional) and +0.054 ns hold (shift);
+every rule of ``checks/rules.py`` at 0 on both levels; scan shift through
+every chain (781 or 782 flops under each partition, 730 at the top); the
+strict antenna rules clean on both GDS.
+
+Release runs at f95d9cf
+=======================
+
+On the same clean checkout and layouts, ``signoff run signoff/NAME.toml
+--release`` was run at ``atr12_part`` and then at ``atr12_top`` (output
+folders ``release_atr12_part`` and ``release_atr12_top``)::
+
+    SIGNOFF PASS atr12_part: 29 passed; not applicable: frozen, macros, rebuilt, levels, faults
+    SIGNOFF PASS atr12_top: 31 passed; not applicable: frozen, rebuilt, faults
+
+They took 7 and 19 minutes, while the DRC run with the extra rules shared
+the machine, and ``make views`` the first 6 minutes of the second. At a
+release of over 10,000 cells the command runs the kit's main DRC rules only,
+and noted so at both levels. The 8-carrier levels had their release runs at
+``ffe5dcd``, on the same layouts. ``make views`` on the same build passed in
+6 minutes and wrote both products' views, with the merged top model of each
+equal to each mode's model at every port within 1 ps. In its model accuracy
+tables, ATR-12's partition views are optimistic by at most 0.164 ns (setup)
+and 0.110 ns (hold) on the paths between the top's registers, and the
+8-carrier views by 0.142 and 0.081 ns.
+
 ATR-12: whole runs of ``atr12_part`` and ``atr12_top``
 ======================================================
 
 Both ATR-12 levels were judged by whole runs of the sign-off command on the
 layouts that ``make PRODUCT=atr12`` builds at ``f890682``, the partition first.
-``make signoff`` over both products from a clean checkout has not been run.
+That top is G10 of ``runs/atr12.rst``. Release 2.0's top is G12, judged by
+``make signoff`` and the release runs above.
 
 .. list-table::
    :header-rows: 1
@@ -546,7 +637,7 @@ time grows much faster than the area. Every other rule set of the kit is
 clean on this GDS.
 
 Top DRC with the extra rules again, run ``top_drc_extra2``
-=========================================================
+==========================================================
 
 The top's GDS of release 1.0 (rebuilt from ``bbc204d``, identical to the
 release) was checked once more with the kit's extra rules, by ``signoff run``

@@ -18,24 +18,22 @@ release 1.1 built in, in its own outline (`make PRODUCT=atr12 ...`,
 
 ## Status
 
-**ATR-12 (release 2.0) stands at commit `f890682`, not yet signed off as a
-release.** Its sources are the frozen RTL, testbench, model and cases with
-the patches of `eco/` and two bench and model patches of its own applied to
-a copy in `build/atr12/src`, and the parameter and chain counts of
-`products/atr12.mk`; no committed RTL file changes. The same generator and
-flow scripts build it, with the product's settings as inputs. Whole sign-off
-runs gave **SIGNOFF PASS** at `atr12_part` and at `atr12_top`,
-and the project's checks passed on its routed levels (`runs/signoff.rst`,
-ATR-12), apart from 4 trunk-spacing shapes that the rule check finds on the
-top, listed in `signoff/pending`. The top's global route ends 13 tracks over
-capacity inside the SRAM channels and none at their exits. Still missing for
-the release: `make signoff` over both products from a clean checkout and
-the `--release` runs of the two ATR-12 levels. ATR-12's hand-off views were
-written by `make PRODUCT=atr12 product-views` at `778d727`, and their rule
-report carries the 4 trunk-spacing shapes.
-The 8-carrier product keeps building exactly as released: its final DEFs of
-`atr_part`, `atr_top` and the ECO'd top were rebuilt from a clean checkout
-of this work and compared byte for byte with those of release 1.1.1.
+**Release 2.0 is commit `f95d9cf`, signed off: ATR-12.** Its sources are
+the frozen RTL, testbench, model and cases with the patches of `eco/` and two
+bench and model patches of its own applied to a copy in `build/atr12/src`,
+and the parameter and chain counts of `products/atr12.mk`; no committed RTL
+file changes. The same generator and flow scripts build it, with the
+product's settings as inputs. `make signoff` from a clean checkout of
+`f95d9cf` gave **SIGNOFF PASS** for `atr_part`, `atr_top`, `atr_top-eco`,
+`atr12_part` and `atr12_top` and `CHECKS PASS` on both products, and the
+release runs (`--release`) of `atr12_part` and `atr12_top` passed
+(`runs/signoff.rst`, Release 2.0). Nothing stands in `signoff/pending`. The
+top's global route ends one track over capacity on one gcell edge in the band
+over `u_part2`, with none in the SRAM channels or at their exits; three
+attempts to clear it failed (`runs/atr12.rst`). The 8-carrier product keeps
+building exactly as released: the final DEFs of `atr_part`, `atr_top` and the ECO'd top from
+that run are byte-identical to those built from a clean checkout of release
+1.1.1.
 
 **Release 1.1.1 is commit `ffe5dcd`, signed off.** It adds a merged timing
 model of the top at each corner to the hand-off views, which serves both
@@ -63,7 +61,7 @@ and the routed netlist against the synthesized one (`tools/README.rst`).
 | 1.0.1 | `3380e5a` | two buffers ahead of each SRAM clock pin; the skew check counts the SRAMs; input hold repaired 0.2 ns early in the layout, for flat timing; a partition timing view that holds in both modes for the top's sign-off; hand-off SDC with ports and clocks only; testbench cases at the period-boundary edges | `make signoff` at `3380e5a`: SIGNOFF PASS at both levels, CHECKS PASS; block spread 0.683 ns with the SRAMs; top setup +0.536 ns, hold +0.161 ns. Partition layout unchanged. |
 | 1.1 | `a3de057` | merge mask ECO on the routed top (16 flops, 216 cells added, 73 removed, none moved, 492 nets rerouted); `make views` hands off the ECO'd top; the specified outcome of a `RUN` clear at a period's end, with bench cases; both top netlists proved equal to their RTL in two links, also in `make check` | `make signoff` at `a3de057`: SIGNOFF PASS for `atr_part`, `atr_top` and `atr_top-eco`, CHECKS PASS on both tops; ECO'd top setup +0.339 ns, hold +0.161 ns, block spread 0.683 ns, scan chains up to 834 flops. `b884415`, with the same layouts, lacked the ECO'd top's whole run and left the top proofs undecided. |
 | 1.1.1 | `ffe5dcd` | a merged timing model of the top per corner in the hand-off views, compared port by port with each mode's model in `make views`; layouts unchanged | `make signoff` at `ffe5dcd`: SIGNOFF PASS for `atr_part`, `atr_top` and `atr_top-eco`, CHECKS PASS on both tops, every sign-off figure as at `a3de057` and the final DEFs byte-identical; merged top model equal to each mode's model at every port within 1 ps. |
-| 2.0 (not yet released) | `f890682` | ATR-12, 12 carriers in a 6.92 mm2 outline, beside the 8-carrier product; products as a make input; a hold column per SRAM channel; the checks and views of both products | whole runs: SIGNOFF PASS at `atr12_part`, SIGNOFF PASS at `atr12_top`; 8-carrier DEFs byte-identical to 1.1.1. `make signoff` over both products not yet run. |
+| 2.0 | `f95d9cf` | ATR-12, 12 carriers in a 6.92 mm2 outline, beside the 8-carrier product; products as a make input; a hold column per SRAM channel; trunk clearance after the router's antenna cure; the checks and views of both products; flat timing at global route | `make signoff` at `f95d9cf`: SIGNOFF PASS for all five levels, CHECKS PASS on both products, release runs passed at both ATR-12 levels; ATR-12 top setup +0.369 ns, hold +0.200 ns, 135.1 mW; 8-carrier DEFs byte-identical to 1.1.1 |
 
 Sizing: the block tracks 8 carriers with 8 table SRAMs, at
 `CHANNELS_PER_PART` = 2. The plan's value of 4 gave 40,553 cells a partition
@@ -76,44 +74,43 @@ each partition 787.92 x 707.28 um.
 
 ## Targets and results
 
-Figures of the 8-carrier product come from `make signoff` at `1961d98` (`runs/signoff.rst`, Strict
-antenna rules), whose layouts and sign-off figures equal those of release
-1.1.1 at `ffe5dcd`: sign-off runs `atr_part`, `atr_top` and `atr_top-eco` and the
-project's checks on the same layouts. Where two figures are given for the top, the first
-is the ECO'd top of release 1.1 and the second the base top of release 1.0.1,
-whose layout the run rebuilt identically. ATR-12's figures come from the
-whole sign-off runs `atr12_part` and `atr12_top` and `make -f checks/checks.mk
-checks PRODUCT=atr12` on the layouts of `f890682` (`runs/signoff.rst`,
-ATR-12), and its bench figures from sign-off's bench run.
+Figures of both products come from `make signoff` at `f95d9cf`
+(`runs/signoff.rst`, Release 2.0): the whole sign-off runs of the five levels
+and the project's checks on the same layouts, and the bench figures from
+sign-off's bench runs. The 8-carrier figures equal those of release 1.1.1 and
+of `make signoff` at `1961d98`, whose layouts are the same. Where two figures
+are given for the 8-carrier top, the first is the ECO'd top of release 1.1
+and the second the base top of release 1.0.1.
 
 | target | limit | 8 carriers | ATR-12 | run |
 |---|---|---|---|---|
-| core clock, setup at 1.08 V, 125 C, 5% OCV | 6.451 ns, slack >= 0 | partition +0.300 ns, top +0.339 ns and +0.536 ns | partition +0.306 ns, top +0.300 ns | sign-off `slack` |
-| hold, slow and fast corners | slack >= 0 | partition +0.103 ns, top +0.161 ns and +0.161 ns | partition +0.109 ns, top +0.236 ns | sign-off `slack` |
-| shift mode at the top, on the partition view of both modes | slack >= 0 | setup +19.567 and +19.592 ns, hold +0.236 ns | setup +19.238 ns, hold +0.236 ns | sign-off `slack` |
+| core clock, setup at 1.08 V, 125 C, 5% OCV | 6.451 ns, slack >= 0 | partition +0.300 ns, top +0.339 ns and +0.536 ns | partition +0.306 ns, top +0.369 ns | sign-off `slack` |
+| hold, slow and fast corners | slack >= 0 | partition +0.103 ns, top +0.161 ns and +0.161 ns | partition +0.109 ns, top +0.200 ns | sign-off `slack` |
+| shift mode at the top, on the partition view of both modes | slack >= 0 | setup +19.567 and +19.592 ns, hold +0.236 ns | setup +19.219 ns, hold +0.200 ns | sign-off `slack` |
 | flat timing, functional mode | slack >= 0 | setup +0.031 ns, hold +0.080 ns | setup +0.004 ns, hold +0.054 ns | `checks/flat.tcl` |
 | flat timing, shift mode | slack >= 0 | hold +0.080 ns | hold +0.054 ns | `checks/flat.tcl` |
+| flat timing at global route, wires estimated from the routes | report | setup -0.138 ns, hold +0.082 ns | setup -0.182 ns, hold +0.055 ns | `make -f flow/flow.mk grt-parasitics`, `checks/flat.tcl` with `LAYOUT_STAGES=5_1_grt` (`runs/atr12.rst`) |
 | throughput | 2 cycles per sample pair | 2.0 | 2.0 | bench `workload` |
 | end of period to merged error | <= 80 cycles | 40 | 48 | bench `workload` |
 | ECO: cells added, removed, start cells moved, nets rerouted | goals 240, 80, 0, 550 | 216, 73, 0, 492 | no ECO: `MERGE_MASK` is synthesized in | sign-off `frozen`, `goals` |
 | sample port to every mixer | equal, <= 5 cycles | 4 for all 8 channels | 4 for all 12 channels | `checks/latency.py` |
-| insertion delay | <= 5.1 ns | 3.438 and 3.437 ns | 3.788 ns | `checks/skew.tcl` |
-| skew in a partition, across the block | <= 0.6 ns, <= 0.8 ns | 0.106 ns, 0.683 ns over every clock pin, the SRAMs' included (both tops) | 0.155 ns, 0.710 ns with the 12 SRAMs | `checks/skew.tcl` |
+| insertion delay | <= 5.1 ns | 3.438 and 3.437 ns | 3.635 ns | `checks/skew.tcl` |
+| skew in a partition, across the block | <= 0.6 ns, <= 0.8 ns | 0.106 ns, 0.683 ns over every clock pin, the SRAMs' included (both tops) | 0.155 ns, 0.646 ns with the 12 SRAMs | `checks/skew.tcl` |
 | outline | <= 7 mm2, about 2.2:1; goals 570,000 and 5,200,000 um2 (8 carriers), 860,000 and 7,000,000 um2 (ATR-12) | 5.09 mm2, 2.18:1; partition 557,280 um2 | 6.92 mm2, 2.19:1; partition 841,301 um2 | sign-off `placement`, `goals` |
 | partition utilization | 68% +/- 2 | 69.7% | 67.2% | sign-off `placement` |
 | channels between partitions | <= 50 um | 40.1 to 40.6 um | 40.3 um | `checks/util.sh` |
 | static IR drop | partition 1.0%, top 2.0% | 0.087%, 0.137% | 0.100%, 0.115% | sign-off `ir` |
 | scan chains | <= 1,000 flops | 893 (partition), 834 and 819 (top) | 782 (partition, 5 chains), 730 (top, 4 chains) | `checks/scanshift.py` |
-| global route of the top at the SRAM channels' exits | no overflow | one exit for both channels, 2 tracks over on a few gcells (`runs/closure.rst`) | A: 185 of 277 Metal3 tracks, B: 154 of 253, no gcell over; 13 tracks over inside the channels | `flow/scripts/exit_usage.py` |
-| manufacturability rules | 0 violations | 0 of each rule at both levels and on the ECO'd top | partition 0 of each rule; top 4 trunk-spacing shapes of one trunk net, 0 of the other rules (`signoff/pending`) | `checks/rules.py` |
+| global route of the top at the SRAM channels' exits | no overflow | one exit for both channels, 2 tracks over on a few gcells (`runs/closure.rst`) | A: 200 of 277 Metal3 tracks, B: 148 of 253, no gcell over; none over in the channels, one track over on one gcell edge in the band over `u_part2` | `flow/scripts/exit_usage.py` |
+| manufacturability rules | 0 violations | 0 of each rule at both levels and on the ECO'd top | 0 of each rule at both levels | `checks/rules.py` |
 | DRC, LVS, antennas | clean | clean; top with the main rules (the extra rules are in `runs/signoff.rst`) | clean; top with the main rules, partition with the extra rules too | sign-off `drc`, `lvs`, `antenna` |
 | antenna rules with the diode counted layer by layer | 0 violations | 0 on the GDS of the partition, the base top and the ECO'd top | 0 on the GDS of both levels | `checks/antenna.sh` |
-| equivalence of each routed netlist with its RTL | proved | proved: partition in one job, base and ECO'd top in two links each (CI run at `a3de057`) | proved: partition in one job, top in two links (CI run at `f890682`) | `make equiv-part-layout equiv-top-layout equiv-top-eco` |
+| equivalence of each routed netlist with its RTL | proved | proved: partition in one job, base and ECO'd top in two links each (CI run at `a3de057`) | proved: partition in one job (CI run at `f890682`, same layout), top in two links (CI run at `f95d9cf`) | `make equiv-part-layout equiv-top-layout equiv-top-eco` |
 | coverage | 90% lines and branches | top 99.3%, 98.4%; partition 99.5%, 97.8% | top 99.3%, 98.4%; partition 99.5%, 97.8% | sign-off `coverage` |
 | mutants | 26 of 30, 14 of 20 | top 29 and 20, partition 30 and 19 | top 29 and 20, partition 27 and 19 | sign-off `mutants` |
-| power on the workload |  | 99.4 and 99.3 mW (21.9 mW a partition) | 134.7 mW (30.4 mW a partition) | sign-off `power` |
-| timing model against flat timing |  | views optimistic by at most 0.142 ns between the top's registers, in both modes, on the ECO'd top | views optimistic by at most 0.185 ns between the top's registers (hold, slow corner), 0.078 ns on setup; `make PRODUCT=atr12 product-views` at `778d727` | `make views` at `ffe5dcd` |
-| top's merged model against each mode's model |  | equal at every port within 1 ps, 464 port checks in `func`, 466 in `shift` | equal at every port within 1 ps, 500 port checks in `func`, 502 in `shift` (same run) | `make views` at `ffe5dcd` |
+| power on the workload |  | 99.4 and 99.3 mW (21.9 mW a partition) | 135.1 mW (30.4 mW a partition) | sign-off `power` |
+| timing model against flat timing |  | views optimistic by at most 0.142 ns between the top's registers, in both modes, on the ECO'd top | views optimistic by at most 0.164 ns (setup) and 0.110 ns (hold) between the top's registers, in both modes | `make views` at `ffe5dcd` (8 carriers) and `f95d9cf` (both products) |
+| top's merged model against each mode's model |  | equal at every port within 1 ps, 464 port checks in `func`, 466 in `shift` | equal at every port within 1 ps, 500 port checks in `func`, 502 in `shift` | `make views` at `ffe5dcd` (8 carriers) and `f95d9cf` (both products) |
 
 Open limits are listed in `doc/integration.rst` (Open items).
 
@@ -127,12 +124,13 @@ equivalence of the routed netlists, and the floorplan and scan targets; for
 the 8-carrier product also the ECO of release 1.1 and the proof of the ECO'd
 netlist, and for ATR-12 the check of the SRAM channels' exits. The two
 products' partitions are built side by side on 8 and 7 threads, then their
-tops. A CI run (`.ci/run` on a clean clone of `f890682`, empty `HOME`) passed in
-53 minutes while a whole sign-off run and the project's checks shared the
-machine: both products' flows took 7 minutes side by side, the 8-carrier
-product's bench, ECO, sign-off checks and proofs 20, and ATR-12's 26, of
-which its top's sign-off layout checks took 13. That is over the 30 minutes
-that CI aims at.
+tops. A CI run (`.ci/run` on a clean clone of `f95d9cf`, empty `HOME`) passed in
+26 minutes (1528 s) while `make signoff` shared the machine, within the 30 minutes
+that CI aims at. At `f890682` the same run had taken 53 minutes beside a
+whole sign-off run and the project's checks: both products' flows took 7
+minutes side by side, the 8-carrier product's bench, ECO, sign-off checks and
+proofs 20, and ATR-12's 26, of which its top's sign-off layout checks took
+13.
 
 | command | result |
 |---|---|
@@ -145,22 +143,26 @@ that CI aims at.
 | `make pictures pictures-routed pictures-eco` | the layout pictures in `runs/` |
 | `make -f checks/checks.mk checks-eco` | the project's own checks on the ECO'd top |
 | `make views` | hand-off views (GDS, LEF, Liberty per mode and merged, netlist, SPEF, SDC, rule report, manifest) and `model_accuracy.txt`, in `build/views/` for 8 carriers and `build/atr12/views/` for ATR-12 |
-| `make signoff` | everything rebuilt for both products, the whole sign-off at each of the five levels, the project's own checks |
+| `make signoff` | everything rebuilt for both products, the whole sign-off at each of the five levels one at a time, and the project's own checks beside them (`build/logs/signoff_checks.log`) |
 | `make PRODUCT=atr12 finish-part abstract-part finish-top` | ATR-12's sources in `build/atr12/src`, both levels to GDS in `build/atr12/flow/` |
 | `make -f checks/checks.mk checks PRODUCT=atr12` | the project's own checks on ATR-12 |
+| `make -f flow/flow.mk grt-parasitics` then `make -f checks/checks.mk check-flat LAYOUT_STAGES=5_1_grt` | flat timing of the global-route stage, on wires estimated from the global routes (add `PRODUCT=atr12` to both for ATR-12) |
 | `make -f flow/flow.mk PRODUCT=atr12 exit-usage congestion-map` | tracks used at each SRAM channel's exit of the routed top, and `runs/atr12_top_congestion.png` |
 | `make -f checks/checks.mk checks` | the project's own checks on the routed layouts |
 | `python3 model/gen_cases.py` | the test cases, regenerated and replayed through the model |
 
 `build/` may be a link to a cache folder; every result rebuilds from the
-committed files. Wall times on this machine (15 cores): `make signoff` at
-`1961d98` 151 minutes from a clean checkout on an idle machine (105 at
-`ffe5dcd`, before the strict antenna check, while another run shared it), and,
-while other runs shared the machine,
+committed files. Wall times on this machine (15 cores): `make signoff` over
+both products from a clean checkout 91 minutes at `f95d9cf`, while a CI
+run, a DRC run with the kit's extra rules and short flow runs shared it (the
+8-carrier product alone took 151 minutes at `1961d98`, with the checks after
+the sign-off runs), and, while other runs shared the machine,
 `make eco` about 3 minutes on a built top, `make views` 4 minutes on built
-layouts. The pictures in `runs/` come from a clean build of `a3de057`
+layouts. The 8-carrier pictures in `runs/` come from a clean build of `a3de057`
 (`make pictures pictures-routed pictures-eco`): `atr_top_eco_cells.png` shows
-the ECO's 216 cells and their nets alone.
+the ECO's 216 cells and their nets alone. ATR-12's come from a build of
+release 2.0's layouts (`make -f flow/flow.mk PRODUCT=atr12 congestion-map
+pictures pictures-routed`).
 
 ## Tools
 
