@@ -683,7 +683,9 @@ channel A's exit, where at 8 carriers a single exit for eight tables was the
 top's only overflow, and the first global route of the 12-table top
 overflowed at both exits with six tables on each. The wider channels and band
 came from the global routes of the 12-table top, recorded with the usage at
-each exit in ``runs/atr12.rst``.
+each exit in ``runs/atr12.rst``. A global route of the three-row top with
+the same channel, band and stack settings later ended 1,222 tracks over on
+1,165 gcell edges, against one track on one edge for four rows.
 
 Pins: the samples on the west edge; the merged error, AXI4-Lite, clock, resets
 and ``axi_phase`` on the north edge; scan on the south edge, each partition's

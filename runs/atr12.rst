@@ -91,7 +91,7 @@ tables' read data left the block (usage 14 to 23 against a capacity of 12 to
 21). The first global route of the 12-table top (G1 below) overflowed at both
 exits already with six tables on each, so eight on one exit would only be
 worse. We kept four rows of three and gave each channel its own exit and hold
-column. The three-row block was not routed. The laid-out die is 3890.88 x
+column. The laid-out die is 3890.88 x
 1777.44 um (6.916 mm2, 2.19:1), under the 7 mm2 limit.
 
 Global route of the top
@@ -194,6 +194,15 @@ at the end of its congestion rounds.
      - 81 on 64
      - the channel between ``u_part1`` and ``u_part2`` at the partitions'
        north edge; not kept
+   * - G15 trial
+     - three rows of four tables (``SRAM_ROWS=3``), eight on channel A, with
+       G12's channel, band, column gap and stack settings and its own
+       partition outline of 882.0 x 952.6 um
+     - 6.282 mm2
+     - 1,222 on 1,165
+     - both channels over the fourth SRAM column and the gap west of it,
+       the band beneath them, and upright between ``u_part1`` and
+       ``u_part2``; 13 edges at the hold columns
 
 Causes, read from the congestion reports:
 
@@ -244,6 +253,16 @@ Causes, read from the congestion reports:
 - After the three attempts (G12 trial, G13, G14) the single track is left
   open. The detailed router clears it with no violation, and the exits have
   no overflow.
+- G15 routed the three-row block globally, which had been left out when the
+  arrangement was chosen. With eight tables on channel A their read data
+  gathers over the fourth SRAM column on its way east to the hold columns,
+  and the channels, the gap between the third and fourth columns and the
+  band beneath them end over capacity by 1,222 tracks (map
+  ``atr12_top_congestion_3rows.png``, drawn by ``make -f flow/flow.mk
+  PRODUCT=atr12 SRAM_ROWS=3 congestion-map`` on that build). The channel
+  and band widths were set for four rows, not for three, so the figure
+  holds at those widths only. It is still over a thousand times G12's, on a
+  die 0.63 mm2 smaller.
 
 Usage at the exits of the routed top (``make -f flow/flow.mk PRODUCT=atr12
 exit-usage``), counted as horizontal wires across the block's east edge between

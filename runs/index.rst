@@ -977,6 +977,16 @@ Closure runs
      - not run
      - 6.916 mm2
      - ``atr12.rst``, Global route of the top
+   * - G15 trial: three rows of four tables, ``SRAM_ROWS=3``
+     - ``atr_part`` and ``atr_top`` (12 carriers)
+     - global route of the top (partition routed, 882.0 x 952.6 um)
+     - not read
+     - not read
+     - not read
+     - 1,222 tracks on 1,165 edges, over the fourth SRAM column and the band
+     - not run
+     - 6.282 mm2
+     - ``atr12.rst``, Global route of the top
    * - flat timing at global route, ATR-12 (G12)
      - both levels, flat
      - global route, wires estimated from the routes
