@@ -21,9 +21,12 @@ HOLD_COLUMNS := per_channel
 # merge mask case in place of 10 and 11, so that the mask's top bit acts on a
 # locked channel. The bench patch pauses the STATUS reads after a merged error
 # ahead of a write at the period boundary, which 12 channels' reads otherwise
-# delayed, and checks that every channel's STATUS is read.
+# delayed, and checks that every channel's STATUS is read. The loop gaps
+# patch runs the R = 2 loop case with random gaps between pairs after the
+# workload in the gaps run, since only such traffic fills the fourth entry of
+# the loop's phase error queue.
 PRODUCT_PATCHES := eco/merge_mask_rtl.patch eco/merge_mask_model.patch eco/merge_mask_tb.patch \
-	products/atr12_model.patch products/atr12_bench.patch
+	products/atr12_model.patch products/atr12_bench.patch products/atr12_loop_gaps.patch
 
 # The router's threads, so that CI runs both products' flows side by side.
 PRODUCT_THREADS := 7
