@@ -320,4 +320,6 @@ products.
        clean clone of the landing's flow commit, 53 minutes while a sign-off
        run shared the machine, over the 30 minutes that CI aims at. At
        release 2.0 (``f95d9cf``) the same run took 26 minutes while
-       ``make signoff`` shared the machine (``runs/index.rst``)
+       ``make signoff`` shared the machine, and at release 2.0.1
+       (``bef0173``) 30 minutes with a DRC run beside it too
+       (``runs/index.rst``)

@@ -322,8 +322,10 @@ violation of any rule at either level. These ATR-12 items are open:
   overflow. Three attempts to clear it failed (``runs/atr12.rst``, Global
   route of the top). Detailed routing ends with no violation.
 - As at 8 carriers, the top's DRC in ``make signoff`` and in the release run
-  uses the kit's main rules only. The extra rule sets were not run on
-  ATR-12's top GDS. The partition passes them in its whole run.
+  uses the kit's main rules only. One run with the extra rules on ATR-12's
+  top GDS found every set clean except the latch-up rules LU.c and LU.c1,
+  which had not finished after 3 h 58 min and stay unchecked at the top
+  (``runs/signoff.rst``). The partition passes them in its whole run.
 
 ATR-12's views were written by ``make views`` on the layouts of release 2.0
 (``f95d9cf``). On the paths between the top's registers through the

@@ -113,7 +113,10 @@ its own name (``bash tb/run_bench.sh +test=config_edges``).
        read while the channels run (the lock counter moves by at most one per
        ``dec`` pair)
    * - ``gaps``
-     - the workload with random gaps between pairs; same results
+     - the workload with random gaps between pairs; same results. In ATR-12's
+       bench the run then repeats ``fast_loop`` with gaps after a core reset
+       (``products/atr12_loop_gaps.patch``), and ``loop_gaps`` runs that part
+       alone
    * - ``tables``
      - AXI reads and writes on every table during the post-dump reads, partial
        writes to a table word and a register, the last table and the first
@@ -194,6 +197,36 @@ Two mutants survive because no port behaviour can show them:
   (partition's draw). It acts only together with the run flag, which the same
   local reset clears, and both load from their ports at the first edge after
   the reset, so no port or register read can show the missing reset.
+
+ATR-12's draws
+--------------
+
+In ``make signoff`` at ``f95d9cf`` ATR-12's partition draw caught 27 of 30
+mutants over all modules. Two of the survivors sat in the fourth entry of
+channel 2's phase error queue (``rtl/atr_loop.sv``): bit 4 stuck at 0 in the
+entry, and bit 8 inverted on its way to the third entry. A phase error enters
+the queue two pairs after its ``dec`` pair and leaves seven pairs after it.
+With pairs every two cycles at most three wait at R = 2, so the fourth entry
+is written but its value is never used. A pair that comes late lets a fourth
+in, so ATR-12's ``gaps`` run now also takes ``fast_loop``, at R = 2, with
+random gaps. A run of the partition's draw with it (``signoff run --only
+bench,mutants``) caught both, 29 of 30 in all.
+
+These survivors remain in ATR-12's draws:
+
+- ``rtl/atr_part.sv``, a constant bit of the result multiplexer, which makes
+  ``res_corr_q`` bit 3 high for a ``res_chan`` value of 3 or more
+  (partition's draw). The partition's answer to such a value (zeros) is
+  specified at its port, but the top's sequencer drives only 0 to 2, and the
+  partition is tested inside the top. This is a miss of the bench: only a
+  bench of the partition alone could show it.
+- The frequency snapshot without reset (top's draw) and the partition's
+  sample valid register without reset (partition's control draw), as at 8
+  carriers.
+
+The 8-carrier bench is frozen and does not run ``fast_loop`` with gaps, so its
+fourth queue entries are written but their values are never used in any of its
+runs. Its draws so far have picked no mutant there.
 
 The project's own checks
 ========================

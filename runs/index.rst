@@ -1057,3 +1057,53 @@ Closure runs
      - 0
      - as released
      - ``../doc/integration.rst``, Products
+   * - ``atr12_part`` bench and mutants with the R = 2 loop case run with gaps (``--only bench,mutants``)
+     - ``atr_part`` (12 carriers)
+     - bench passed; mutants 29 of 30 and 19 of 20
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - as G12
+     - ``../doc/verification.rst``, ATR-12's draws
+   * - CI run at bef0173 (``.ci/run``, empty ``HOME``)
+     - both products
+     - passed in 30 minutes (1791 s) while ``make signoff`` and a DRC run shared the machine
+     - as at f95d9cf
+     - 0
+     - as at f95d9cf
+     - as G12
+     - 0, 0
+     - as above
+     - ``../README.md``, Building and testing
+   * - ``make signoff`` at bef0173 (clean checkout, empty ``build/``)
+     - every level of both products
+     - SIGNOFF PASS at all five levels, CHECKS PASS on both products, in 100 minutes; final DEFs byte-identical to f95d9cf's
+     - ATR-12 top +0.369 ns, partition +0.306 ns
+     - 0
+     - ATR-12 top +0.200 ns, partition +0.109 ns
+     - as G12
+     - 0 at every level
+     - 6.916 mm2, 841,301 um2
+     - ``signoff.rst``, Release 2.0.1
+   * - release runs at bef0173 (``--release``, ``atr12_part`` then ``atr12_top``)
+     - both levels of ATR-12
+     - SIGNOFF PASS at both, release bars met
+     - +0.306 ns, +0.369 ns
+     - 0
+     - +0.109 ns, +0.200 ns
+     - as G12
+     - 0
+     - 841,301 um2, 6.916 mm2
+     - ``signoff.rst``, Release 2.0.1
+   * - ``atr12_top_drc_extra`` (``--only drc``, extra rules, on the top GDS of f95d9cf)
+     - ``atr_top`` (12 carriers)
+     - every rule set clean but LU.c and LU.c1, not finished after 3 h 58 min
+     - not run
+     - not run
+     - not run
+     - as G12
+     - 0 markers in the sets that finished
+     - 6.916 mm2
+     - ``signoff.rst``, ATR-12 top DRC with the extra rules

@@ -7,6 +7,35 @@ builds from the checkout, the partition first, since the top's ``levels``
 check needs the partition's verdict on the same GDS and RTL. The figures
 below are recorded in ``runs/signoff.csv`` (``signoff run ... --record``).
 
+Release 2.0.1: ``make signoff`` at bef0173
+==========================================
+
+``bef0173`` changes only ATR-12's bench (``products/atr12_loop_gaps.patch``).
+``make signoff`` was run from a clean clone of it with an empty ``build/``,
+as for release 2.0. It took 100 minutes, while a CI run shared the machine
+for 30 minutes, the DRC run with the extra rules throughout and the first
+release run at its end::
+
+    SIGNOFF PASS atr_part: 29 passed; not applicable: frozen, macros, rebuilt, levels, faults
+    SIGNOFF PASS atr_top: 31 passed; not applicable: frozen, rebuilt, faults
+    SIGNOFF PASS atr_top-eco: 32 passed; not applicable: rebuilt, faults
+    SIGNOFF PASS atr12_part: 29 passed; not applicable: frozen, macros, rebuilt, levels, faults
+    SIGNOFF PASS atr12_top: 31 passed; not applicable: frozen, rebuilt, faults
+    CHECKS PASS
+    CHECKS PASS
+    CHECKS PASS
+
+The final DEFs of all five levels are byte-identical to those of the run at
+``f95d9cf`` below, and so is every sign-off figure but one: ATR-12's
+partition draw catches 29 of 30 mutants over all modules, where it caught 27.
+Its survivor is described in ``doc/verification.rst`` (ATR-12's draws).
+
+The release runs (``--release``) of ``atr12_part`` and ``atr12_top`` on the
+same checkout passed, in 7 and 20 minutes::
+
+    SIGNOFF PASS atr12_part: 29 passed; not applicable: frozen, macros, rebuilt, levels, faults
+    SIGNOFF PASS atr12_top: 31 passed; not applicable: frozen, rebuilt, faults
+
 Release 2.0: ``make signoff`` at f95d9cf
 ========================================
 
@@ -96,6 +125,58 @@ equal to each mode's model at every port within 1 ps. In its model accuracy
 tables, ATR-12's partition views are optimistic by at most 0.164 ns (setup)
 and 0.110 ns (hold) on the paths between the top's registers, and the
 8-carrier views by 0.142 and 0.081 ns.
+
+ATR-12 top DRC with the extra rules, run ``atr12_top_drc_extra``
+================================================================
+
+ATR-12's top GDS of release 2.0 (the clean build of ``f95d9cf``) was checked
+once with the kit's extra rules, by ``signoff run -j 4 --only drc`` on an
+uncommitted copy of ``signoff/atr12_top.toml`` with ``extra_rules = true``
+and ``patience = 3``. It started at 02:22, while ``make signoff`` of
+``f95d9cf`` ran its last two sign-off runs, and shared the machine with the
+release runs, a CI run and ``make signoff`` of ``bef0173`` after that. The
+command ran four rule sets at a time, each on one core in flat mode.
+
+.. list-table::
+   :header-rows: 1
+
+   * - rule set
+     - started
+     - finished after
+     - markers
+   * - extra set 2 (LU.d)
+     - 02:26
+     - 10 min
+     - 0
+   * - extra set 3 (LU.d1)
+     - 02:36
+     - 10 min
+     - 0
+   * - extra set 5
+     - 02:46
+     - 6 min
+     - 0
+   * - extra set 1 (LU.a)
+     - 02:26
+     - 27 min
+     - 0
+   * - wells, front end, back end
+     - 02:52 to 03:00
+     - 13, 7 and 5 min
+     - 0
+   * - extra set 0 (well, buried layer and active rules)
+     - 02:26
+     - 3 h 1 min
+     - 0
+   * - extra set 4 (LU.c, LU.c1)
+     - 02:26
+     - not finished after 3 h 58 min
+     - unknown
+
+So every rule set of the kit is clean on ATR-12's top GDS except LU.c and
+LU.c1, which are unchecked there, as on the 8-carrier top. The run was
+stopped at 06:24, before the end of the session. The partition passes
+every set in its whole runs.
 
 ATR-12: whole runs of ``atr12_part`` and ``atr12_top``
 ======================================================

@@ -18,6 +18,17 @@ release 1.1 built in, in its own outline (`make PRODUCT=atr12 ...`,
 
 ## Status
 
+**Release 2.0.1 is commit `bef0173`, signed off.** ATR-12's bench runs its
+R = 2 loop case again with random gaps between pairs, in the `gaps` run
+(`products/atr12_loop_gaps.patch`). Only such traffic fills the fourth entry
+of the loop's phase error queue, and ATR-12's partition draw now catches 29
+of 30 mutants, where release 2.0's caught 27 (`doc/verification.rst`,
+ATR-12's draws). No RTL, flow file or layout changes. `make signoff` from a
+clean checkout of `bef0173` gave **SIGNOFF PASS** for all five levels and
+`CHECKS PASS` on both products, with final DEFs byte-identical to release
+2.0's, and the release runs of `atr12_part` and `atr12_top` passed
+(`runs/signoff.rst`, Release 2.0.1).
+
 **Release 2.0 is commit `f95d9cf`, signed off: ATR-12.** Its sources are
 the frozen RTL, testbench, model and cases with the patches of `eco/` and two
 bench and model patches of its own applied to a copy in `build/atr12/src`,
@@ -62,6 +73,7 @@ and the routed netlist against the synthesized one (`tools/README.rst`).
 | 1.1 | `a3de057` | merge mask ECO on the routed top (16 flops, 216 cells added, 73 removed, none moved, 492 nets rerouted); `make views` hands off the ECO'd top; the specified outcome of a `RUN` clear at a period's end, with bench cases; both top netlists proved equal to their RTL in two links, also in `make check` | `make signoff` at `a3de057`: SIGNOFF PASS for `atr_part`, `atr_top` and `atr_top-eco`, CHECKS PASS on both tops; ECO'd top setup +0.339 ns, hold +0.161 ns, block spread 0.683 ns, scan chains up to 834 flops. `b884415`, with the same layouts, lacked the ECO'd top's whole run and left the top proofs undecided. |
 | 1.1.1 | `ffe5dcd` | a merged timing model of the top per corner in the hand-off views, compared port by port with each mode's model in `make views`; layouts unchanged | `make signoff` at `ffe5dcd`: SIGNOFF PASS for `atr_part`, `atr_top` and `atr_top-eco`, CHECKS PASS on both tops, every sign-off figure as at `a3de057` and the final DEFs byte-identical; merged top model equal to each mode's model at every port within 1 ps. |
 | 2.0 | `f95d9cf` | ATR-12, 12 carriers in a 6.92 mm2 outline, beside the 8-carrier product; products as a make input; a hold column per SRAM channel; trunk clearance after the router's antenna cure; the checks and views of both products; flat timing at global route | `make signoff` at `f95d9cf`: SIGNOFF PASS for all five levels, CHECKS PASS on both products, release runs passed at both ATR-12 levels; ATR-12 top setup +0.369 ns, hold +0.200 ns, 135.1 mW; 8-carrier DEFs byte-identical to 1.1.1 |
+| 2.0.1 | `bef0173` | ATR-12 bench: the R = 2 loop case with random gaps between pairs, in the `gaps` run; layouts unchanged | `make signoff` at `bef0173`: SIGNOFF PASS for all five levels, CHECKS PASS on both products, release runs passed at both ATR-12 levels; ATR-12 partition mutants 29 of 30; final DEFs and every other figure as at `f95d9cf` |
 
 Sizing: the block tracks 8 carriers with 8 table SRAMs, at
 `CHANNELS_PER_PART` = 2. The plan's value of 4 gave 40,553 cells a partition
@@ -74,8 +86,8 @@ each partition 787.92 x 707.28 um.
 
 ## Targets and results
 
-Figures of both products come from `make signoff` at `f95d9cf`
-(`runs/signoff.rst`, Release 2.0): the whole sign-off runs of the five levels
+Figures of both products come from `make signoff` at `bef0173`
+(`runs/signoff.rst`, Release 2.0.1): the whole sign-off runs of the five levels
 and the project's checks on the same layouts, and the bench figures from
 sign-off's bench runs. The 8-carrier figures equal those of release 1.1.1 and
 of `make signoff` at `1961d98`, whose layouts are the same. Where two figures
@@ -103,11 +115,11 @@ and the second the base top of release 1.0.1.
 | scan chains | <= 1,000 flops | 893 (partition), 834 and 819 (top) | 782 (partition, 5 chains), 730 (top, 4 chains) | `checks/scanshift.py` |
 | global route of the top at the SRAM channels' exits | no overflow | one exit for both channels, 2 tracks over on a few gcells (`runs/closure.rst`) | A: 200 of 277 Metal3 tracks, B: 148 of 253, no gcell over; none over in the channels, one track over on one gcell edge in the band over `u_part2` | `flow/scripts/exit_usage.py` |
 | manufacturability rules | 0 violations | 0 of each rule at both levels and on the ECO'd top | 0 of each rule at both levels | `checks/rules.py` |
-| DRC, LVS, antennas | clean | clean; top with the main rules (the extra rules are in `runs/signoff.rst`) | clean; top with the main rules, partition with the extra rules too | sign-off `drc`, `lvs`, `antenna` |
+| DRC, LVS, antennas | clean | clean; top with the main rules (the extra rules are in `runs/signoff.rst`) | clean; top with the main rules, partition with the extra rules too; top with the extra rules in one run, clean but for LU.c and LU.c1, which did not finish (`runs/signoff.rst`) | sign-off `drc`, `lvs`, `antenna` |
 | antenna rules with the diode counted layer by layer | 0 violations | 0 on the GDS of the partition, the base top and the ECO'd top | 0 on the GDS of both levels | `checks/antenna.sh` |
 | equivalence of each routed netlist with its RTL | proved | proved: partition in one job, base and ECO'd top in two links each (CI run at `a3de057`) | proved: partition in one job (CI run at `f890682`, same layout), top in two links (CI run at `f95d9cf`) | `make equiv-part-layout equiv-top-layout equiv-top-eco` |
 | coverage | 90% lines and branches | top 99.3%, 98.4%; partition 99.5%, 97.8% | top 99.3%, 98.4%; partition 99.5%, 97.8% | sign-off `coverage` |
-| mutants | 26 of 30, 14 of 20 | top 29 and 20, partition 30 and 19 | top 29 and 20, partition 27 and 19 | sign-off `mutants` |
+| mutants | 26 of 30, 14 of 20 | top 29 and 20, partition 30 and 19 | top 29 and 20, partition 29 and 19 (27 and 19 at release 2.0) | sign-off `mutants` |
 | power on the workload |  | 99.4 and 99.3 mW (21.9 mW a partition) | 135.1 mW (30.4 mW a partition) | sign-off `power` |
 | timing model against flat timing |  | views optimistic by at most 0.142 ns between the top's registers, in both modes, on the ECO'd top | views optimistic by at most 0.164 ns (setup) and 0.110 ns (hold) between the top's registers, in both modes | `make views` at `ffe5dcd` (8 carriers) and `f95d9cf` (both products) |
 | top's merged model against each mode's model |  | equal at every port within 1 ps, 464 port checks in `func`, 466 in `shift` | equal at every port within 1 ps, 500 port checks in `func`, 502 in `shift` | `make views` at `ffe5dcd` (8 carriers) and `f95d9cf` (both products) |
@@ -124,9 +136,10 @@ equivalence of the routed netlists, and the floorplan and scan targets; for
 the 8-carrier product also the ECO of release 1.1 and the proof of the ECO'd
 netlist, and for ATR-12 the check of the SRAM channels' exits. The two
 products' partitions are built side by side on 8 and 7 threads, then their
-tops. A CI run (`.ci/run` on a clean clone of `f95d9cf`, empty `HOME`) passed in
-26 minutes (1528 s) while `make signoff` shared the machine, within the 30 minutes
-that CI aims at. At `f890682` the same run had taken 53 minutes beside a
+tops. A CI run (`.ci/run` on a clean clone of `bef0173`, empty `HOME`) passed in
+30 minutes (1791 s) while `make signoff` and a DRC run shared the machine, at
+the 30 minutes that CI aims at, and one at `f95d9cf` in 26 minutes (1528 s)
+beside `make signoff`. At `f890682` the same run had taken 53 minutes beside a
 whole sign-off run and the project's checks: both products' flows took 7
 minutes side by side, the 8-carrier product's bench, ECO, sign-off checks and
 proofs 20, and ATR-12's 26, of which its top's sign-off layout checks took
@@ -154,7 +167,8 @@ proofs 20, and ATR-12's 26, of which its top's sign-off layout checks took
 `build/` may be a link to a cache folder; every result rebuilds from the
 committed files. Wall times on this machine (15 cores): `make signoff` over
 both products from a clean checkout 91 minutes at `f95d9cf`, while a CI
-run, a DRC run with the kit's extra rules and short flow runs shared it (the
+run, a DRC run with the kit's extra rules and short flow runs shared it, and
+100 minutes at `bef0173` beside a CI run, the same DRC run and a release run (the
 8-carrier product alone took 151 minutes at `1961d98`, with the checks after
 the sign-off runs), and, while other runs shared the machine,
 `make eco` about 3 minutes on a built top, `make views` 4 minutes on built
