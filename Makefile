@@ -41,8 +41,8 @@ read_sources = $(or $(shell sed -n 's|^file ||p' $(1) 2>/dev/null),\
 PRODUCT_INPUTS := $(if $(PRODUCT_PATCHES),$(PRODUCT_BUILD)/design.json)
 
 # PRODUCT SOURCES
-# A product other than the default builds from a copy of the released RTL,
-# bench, model and cases, with its patches applied and its package values set.
+# Each product builds from a copy of the frozen RTL, bench, model and cases,
+# with its patches applied and its package values set.
 # Its cases are generated again by the copy's model, and its design
 # descriptions name the copy's files.
 PRODUCT_COPIED := rtl tb model tests/cases design.json designs
@@ -181,15 +181,13 @@ equiv-top-layout: $(LAYOUT_TOP_NETLIST) $(TOP_DIR)/atr_top.v
 
 -include flow/flow.mk
 -include checks/checks.mk
--include flow/eco/eco.mk
 
 # CONTINUOUS INTEGRATION
 # For each product: the testbench with coverage and mutants, the flow at full
 # size through detailed routing at both levels, sign-off's early checks on
 # each placed layout and its layout and timing checks on each routed one,
 # equivalence of the routed netlists, and the floorplan and scan targets on
-# the placed and routed layouts. The default product adds the ECO of release
-# 1.1 on its routed top (flow/eco/eco.mk) and the proof of the ECO'd netlist.
+# the placed and routed layouts.
 # Items listed in signoff/pending leave a level open without failing it.
 SIGNOFF := signoff
 SIGNOFF_OUT := build/signoff
@@ -202,11 +200,9 @@ CI_OUT := $(SIGNOFF_OUT)/ci_$(PRODUCT)
 check: flows
 	for product in $(PRODUCTS); do $(MAKE) --no-print-directory PRODUCT=$$product check-product || exit 1; done
 
-check-product: check-function check-flow $(if $(PRODUCT_PATCHES),,check-eco) check-early check-layout \
-		check-placed check-routed
+check-product: check-function check-flow check-early check-layout check-placed check-routed
 	$(MAKE) equiv-part-layout LAYOUT_PART_NETLIST=$(PRODUCT_BUILD)/flow/atr_part/final/atr_part.v
 	$(MAKE) equiv-top-layout LAYOUT_TOP_NETLIST=$(PRODUCT_BUILD)/flow/atr_top/final/atr_top.v
-	$(if $(PRODUCT_PATCHES),,$(MAKE) equiv-top-eco)
 	$(if $(filter per_channel,$(HOLD_COLUMNS)),$(MAKE) -f flow/flow.mk exit-usage)
 
 check-function: $(PRODUCT_INPUTS)
@@ -246,21 +242,20 @@ side_by_side = mkdir -p $(FLOW_LOGS); \
 	echo "flows: $(2) of both products built"
 
 flows:
+	$(MAKE) --no-print-directory product-sources
 	$(MAKE) --no-print-directory PRODUCT=atr12 product-sources
-	$(MAKE) --no-print-directory product-package-check
 	$(call side_by_side,place-part finish-part abstract-part,part)
 	$(call side_by_side,place-top finish-top,top)
 
 # SIGN-OFF
-# Every level of both products rebuilt from this checkout, the ECO'd top
-# included, the whole sign-off run at each level (each partition first, since
-# its top's run needs its verdict), and the project's own checks on both tops
-# of the default product and on ATR-12. The sign-off runs go one at a time.
+# Every level of both products rebuilt from this checkout, the whole sign-off
+# run at each level (each partition first, since its top's run needs its
+# verdict), and the project's own checks on both products. The sign-off runs
+# go one at a time.
 # The checks read only the built layouts, so they run beside them, with their
 # output in build/logs/signoff_checks.log.
 .PHONY: signoff-runs signoff-checks
 signoff: flows
-	$(MAKE) eco
 	$(MAKE) --no-print-directory signoff-checks > $(FLOW_LOGS)/signoff_checks.log 2>&1 & checks=$$!; \
 		$(MAKE) --no-print-directory signoff-runs || failed="sign-off runs"; \
 		wait $$checks || { tail -40 $(FLOW_LOGS)/signoff_checks.log; failed="$$failed checks"; }; \
@@ -270,13 +265,11 @@ signoff: flows
 signoff-runs:
 	$(SIGNOFF) run signoff/atr_part.toml
 	$(SIGNOFF) run signoff/atr_top.toml
-	$(SIGNOFF) run signoff/atr_top_eco.toml
 	$(SIGNOFF) run signoff/atr12_part.toml
 	$(SIGNOFF) run signoff/atr12_top.toml
 
 signoff-checks:
 	$(MAKE) checks
-	$(MAKE) -f checks/checks.mk checks-eco
 	$(MAKE) -f checks/checks.mk checks PRODUCT=atr12
 
 # HAND-OFF VIEWS
@@ -299,22 +292,11 @@ VIEWS_COMMIT = $(shell git rev-parse HEAD; git --no-optional-locks status --porc
 EXTRACTION_RULES := $(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules
 
 .PHONY: views product-views model-accuracy top-merged-model
-# The default product hands off the ECO'd top of release 1.1, so its top's
-# views come from the ECO's final database. ATR-12 has MERGE_MASK built in and
-# hands off its own routed top.
 VIEW_RESULTS_atr_part = $(PART_RESULTS)
 VIEW_FINAL_atr_part = $(ATR_BUILD)/atr_part/final
-ifeq ($(PRODUCT_PATCHES),)
-VIEW_RESULTS_atr_top = $(ECO_RESULTS)
-VIEW_FINAL_atr_top = $(ECO_WORK)/final
-VIEW_TOP_SPEF = $(ECO_WORK)/final/atr_top.spef
-VIEW_TOP_BUILD := eco
-else
 VIEW_RESULTS_atr_top = $(TOP_RESULTS)
 VIEW_FINAL_atr_top = $(ATR_BUILD)/atr_top/final
 VIEW_TOP_SPEF = $(TOP_RESULTS)/6_final.spef
-VIEW_TOP_BUILD := finish-top
-endif
 
 # Each product's views go to its own folder, build/views and build/atr12/views.
 views:
@@ -323,7 +305,6 @@ views:
 product-views:
 	$(MAKE) finish-part abstract-part
 	$(MAKE) finish-top
-	$(MAKE) $(VIEW_TOP_BUILD)
 	rm -rf $(VIEWS)
 	mkdir -p $(VIEWS)/logs $(addprefix $(VIEWS)/,$(VIEW_LEVELS))
 

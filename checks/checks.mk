@@ -63,20 +63,6 @@ checks:
 	done; \
 	if [ -n "$$failed" ]; then echo "CHECKS FAIL:$$failed"; exit 1; fi; echo "CHECKS PASS"
 
-# The same checks on the ECO'd top and the patched RTL, with the released
-# partition. Logs go to build/checks/eco. Only the default product has the
-# ECO, because the other products build its function in.
-ECO_FINAL ?= $(PRODUCT_BUILD)/flow/atr_top_eco/final
-ECO_SOURCES ?= $(PRODUCT_BUILD)/eco
-
-.PHONY: checks-eco
-checks-eco:
-	@test "$(PRODUCT)" = atr || { echo "CHECKS FAIL: PRODUCT=$(PRODUCT) has no ECO"; exit 1; }
-	@$(MAKE) --no-print-directory -f $(CHECKS_DIR)/checks.mk checks CHECKS_BUILD=$(CHECKS_BUILD)/eco \
-		TOP_LAYOUT_DEF=$(ECO_FINAL)/atr_top.def TOP_LAYOUT_NETLIST=$(ECO_FINAL)/atr_top.v \
-		TOP_LAYOUT_SPEF=$(ECO_FINAL)/atr_top.spef TOP_LAYOUT_GDS=$(ECO_FINAL)/atr_top.gds LATENCY_TOP_NETLIST=$(ECO_SOURCES)/synth/atr_top/atr_top.v \
-		XCHECK_RTL=$(ECO_SOURCES)/src/rtl
-
 checks-negative:
 	@failed=""; for check in $(CHECKS); do \
 		$(MAKE) --no-print-directory -f $(CHECKS_DIR)/checks.mk check-$$check-negative || failed="$$failed $$check"; \

@@ -16,8 +16,8 @@ PART_GROWTH := 0.087
 # Each SRAM channel leaves the block into a hold column of its own.
 HOLD_COLUMNS := per_channel
 
-# Patches of the copy, in order: the release 1.1 ECO's RTL, model and bench,
-# then the product's own. The model patch unlocks channels 9 and 10 of the
+# Patches of the copy, in order: those of the default product, then the
+# product's own. The model patch unlocks channels 9 and 10 of the
 # merge mask case in place of 10 and 11, so that the mask's top bit acts on a
 # locked channel. The bench patch pauses the STATUS reads after a merged error
 # ahead of a write at the period boundary, which 12 channels' reads otherwise
@@ -25,7 +25,8 @@ HOLD_COLUMNS := per_channel
 # patch runs the R = 2 loop case with random gaps between pairs after the
 # workload in the gaps run, since only such traffic fills the fourth entry of
 # the loop's phase error queue.
-PRODUCT_PATCHES := eco/merge_mask_rtl.patch eco/merge_mask_model.patch eco/merge_mask_tb.patch \
+PRODUCT_PATCHES := eco/merge_mask_rtl.patch eco/core_reset_rtl.patch eco/run_clear_rtl.patch \
+	eco/merge_mask_model.patch eco/merge_mask_tb.patch eco/core_reset_tb.patch \
 	products/atr12_model.patch products/atr12_bench.patch products/atr12_loop_gaps.patch
 
 # The router's threads, so that CI runs both products' flows side by side.
@@ -60,3 +61,8 @@ TOP_SLEW_MARGIN := 20
 # stack every 3.36 um the SRAM channels and the band ended one track short of
 # capacity at the stripes nearest the hold columns.
 SUPPLY_STACK_STEP := 4
+
+# Repair at the top keeps 0.45 ns of setup slack, not 0.3. Flat timing of the
+# first top of release 3.0 read the back end's path from u_seq.corr_q to
+# u_interp.lo_q at -0.115 ns, where the top's own session gave +0.266 ns.
+TOP_SETUP_MARGIN := 0.45

@@ -1,7 +1,7 @@
 # PRODUCT
-# PRODUCT names a file of products/. The default product builds from the
-# committed sources into build/; another one builds from its patched copy of
-# them in build/PRODUCT/src into build/PRODUCT.
+# PRODUCT names a file of products/. Each product builds from a copy of the
+# committed sources with its patches applied, in PRODUCT_BUILD/src. The
+# default product builds into build/, another one into build/PRODUCT.
 ifndef PRODUCT_BUILD
 PRODUCT_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))..)
 PRODUCT ?= atr
@@ -12,11 +12,10 @@ include $(PRODUCT_ROOT)/products/$(PRODUCT).mk
 
 ifeq ($(PRODUCT),atr)
 PRODUCT_BUILD := $(PRODUCT_ROOT)/build
-PRODUCT_SRC := $(PRODUCT_ROOT)
 else
 PRODUCT_BUILD := $(PRODUCT_ROOT)/build/$(PRODUCT)
-PRODUCT_SRC := $(PRODUCT_BUILD)/src
 endif
+PRODUCT_SRC := $(PRODUCT_BUILD)/src
 
 # Sign-off configurations signoff/$(PRODUCT)_part.toml and _top.toml
 SIGNOFF_PART := signoff/$(PRODUCT)_part.toml

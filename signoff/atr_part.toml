@@ -1,5 +1,6 @@
 include = "signoff/atr_part.limits.toml"
-design = "designs/atr_part.json"
+# The design description of the product's copy is written by make product-sources.
+design = "build/atr_part.json"
 
 [files]
 synth = "build/synth/atr_part/atr_part.v"

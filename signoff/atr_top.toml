@@ -1,5 +1,6 @@
 include = "signoff/atr_top.limits.toml"
-design = "design.json"
+# The design description of the product's copy is written by make product-sources.
+design = "build/design.json"
 
 [files]
 synth = "build/synth/atr_top/atr_top.v"
