@@ -6,3 +6,8 @@ source [file join [file dirname [info script]] atr_top_shift.sdc]
 # shorter than the top's own session, so the repair works against a minimum
 # delay that much earlier. Sign-off reads atr_top_shift.sdc without it.
 set_input_delay {*}$outside -min -0.2 $inputs
+
+# The reset ports feed the synchronizers' first stage. With the margin above,
+# flat timing of ATR-12's top read their hold 0.024 ns short at the fast
+# corner, so they get 0.3 ns more.
+set_input_delay {*}$outside -min -0.5 [get_ports {rst_n rst_axi_n}]

@@ -38,7 +38,8 @@ orfs_step = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(ATR_FLOW)/$(1)/config.mk WORK_HOME=$(ATR_BUILD)/$(1) \
 	OPENROAD_EXE=$(OPENROAD_EXE) ATR_ROOT=$(ATR_ROOT) ATR_FLOW=$(ATR_FLOW) ATR_BUILD=$(ATR_BUILD) \
 	$(if $(PRODUCT_THREADS),NUM_CORES=$(PRODUCT_THREADS)) $(if $(STRAP_HOLD_MOVED),STRAP_HOLD_MOVED=1) \
-	$(if $(and $(TOP_SLEW_MARGIN),$(filter atr_top,$(1))),SLEW_MARGIN=$(TOP_SLEW_MARGIN)) $(3)
+	$(if $(and $(TOP_SLEW_MARGIN),$(filter atr_top,$(1))),SLEW_MARGIN=$(TOP_SLEW_MARGIN)) \
+	$(if $(and $(TOP_SETUP_MARGIN),$(filter atr_top,$(1))),SETUP_SLACK_MARGIN=$(TOP_SETUP_MARGIN)) $(3)
 
 router_session = TMPDIR=/tmp RESULTS_DIR=$(2) PLAN_DIR=$(ATR_BUILD)/$(1)/plan LEVEL=$(1) \
 	ATR_ROOT=$(ATR_ROOT) ATR_BUILD=$(ATR_BUILD) $(OPENROAD_EXE) -no_init -threads $(or $(PRODUCT_THREADS),8) -exit

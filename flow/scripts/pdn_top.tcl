@@ -17,6 +17,14 @@ add_pdn_stripe -grid top -layer TopMetal1 -width 2.2 -pitch 75.6 -spacing 35.6 -
   -extend_to_boundary
 add_pdn_stripe -grid top -layer TopMetal2 -width 2.2 -pitch 75.6 -spacing 35.6 -offset 13.6 \
   -extend_to_boundary
+
+# The TopMetal2 straps over the partitions reach the rest of the grid only
+# through TopMetal1 stripes outside the partitions. The pattern's first VSS
+# stripe lies in the west margin, but its VDD stripes may all fall on
+# partitions, as they do with 791.28 um partitions at 8 carriers. One more
+# VDD strap in the west margin joins them at any partition width.
+add_pdn_stripe -grid top -layer TopMetal1 -width 2.2 -pitch 75.6 -offset 4.44 -number_of_straps 1 \
+  -nets VDD -extend_to_boundary
 add_pdn_connect -grid top -layers {Metal1 Metal4}
 add_pdn_connect -grid top -layers {Metal4 TopMetal1}
 add_pdn_connect -grid top -layers {TopMetal1 TopMetal2}

@@ -35,6 +35,37 @@ if { [info exists ::env(SHIFT_SDC)] } {
   set_propagated_clock [all_clocks]
   estimate_parasitics -placement
   repair_timing -hold -hold_margin $::env(SHIFT_HOLD_MARGIN) -verbose
+
+  # The reset ports have no hold check in functional mode, so the setup
+  # repairs of later stages took out the buffers just put on their paths, and
+  # flat timing of the 8-carrier top then read their hold in shift mode at
+  # -0.12 ns. The buffers from each port to the first cell that is not a
+  # buffer are kept.
+  if { [info exists ::env(SHIFT_HOLD_PORTS)] } {
+    set kept 0
+    set nets {}
+    foreach port $::env(SHIFT_HOLD_PORTS) {
+      lappend nets [[ord::get_db_block] findNet $port]
+    }
+    while { [llength $nets] > 0 } {
+      set net [lindex $nets 0]
+      set nets [lrange $nets 1 end]
+      foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if { [$iterm isOutputSignal] || ![regexp {^sg13g2_(buf|dlygate)} [[$inst getMaster] getName]] } {
+          continue
+        }
+        $inst setDoNotTouch 1
+        incr kept
+        foreach output [$inst getITerms] {
+          if { [$output isOutputSignal] } {
+            lappend nets [$output getNet]
+          }
+        }
+      }
+    }
+    puts "Kept $kept buffers on the paths of $::env(SHIFT_HOLD_PORTS)."
+  }
   unset_case_analysis [get_ports {scan_mode scan_en}]
   unset_input_delay -clock clk [all_inputs -no_clocks]
   unset_output_delay -clock clk [all_outputs]
