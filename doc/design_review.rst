@@ -7,7 +7,9 @@ requirements and the plan. The first review came before design work. The
 second arrived while design work was under way, and its cases are numbered on
 from the first (17 to 19). Cases 20 to 22 concern the merge mask change of
 release 1.1, found by the same failing-case method when that change was
-specified, and are not from a review of their own. Every finding was worked as a concrete failing
+specified, and are not from a review of their own. Cases 27 and 28 are the two
+defects that release 3.0 mends, and cases 29 to 31 come from a review of that
+change by a reviewer who had no part in it. Every finding was worked as a concrete failing
 case. The table keeps each case, the fix taken into the plan and the
 specification, and the test or run that covers it. The state column says what
 has actually been run on the design.
@@ -323,3 +325,76 @@ products.
        ``make signoff`` shared the machine, and at release 2.0.1
        (``bef0173``) 30 minutes with a DRC run beside it too
        (``runs/index.rst``)
+
+Reset changes of release 3.0
+============================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 40 8 30 18
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by, state
+   * - 27
+     - R = 8, P = 4, pairs every two cycles, every channel configured. A
+       ``rst_n`` pulse sampled low at edge L + 7 alone: the top's domain reset
+       asserts after L + 10, the partitions' local reset after L + 12. The
+       dump pair's ``res_valid`` rises after L + 11, the result sequencer,
+       already out of reset, takes it at L + 12, and ``err_valid`` pulses at
+       L + 40 (L + 48 in ATR-12) with zero errors while ``CTRL.RUN`` reads 0.
+       ``PERIOD_COUNT`` then reads 1.
+     - serious
+     - The partitions' copy of the core reset is taken from the request, so
+       they enter and leave the reset at the same edges as the top
+       (``eco/core_reset_rtl.patch``). The specification states that a core
+       reset drops every merged error not emitted when the top's domain reset
+       asserts.
+     - ``resets`` run: a one-edge ``rst_n`` pulse at each offset from L to
+       E + 4 in both products (``eco/core_reset_tb.patch``). Fails at L + 7
+       without the mend, passes with it
+   * - 28
+     - A ``CTRL.RUN`` clear accepted at L + 6: the run reset asserts after
+       L + 10 while the dump strobe is in ``dump_pipe[7]``. Paths through a
+       flop's clear pin are not timed, so if the clear of ``dump_pipe`` lands
+       late in that cycle, ``res_valid`` rises at L + 11 and the last hold
+       register takes a partly cleared sum: a merged error that must be
+       dropped comes out with wrong values.
+     - serious
+     - ``res_valid`` and the hold registers' clock gates also take the
+       partition's R3 copy of ``samp_run``, which falls at the edge that
+       asserts the run reset (``eco/run_clear_rtl.patch``). The plan states
+       what is timed at the clear pins.
+     - timing only: the new terms are normal data paths, timed in every
+       sign-off ``slack`` run. No simulation can show the change, because in
+       the RTL the run reset has already cleared ``dump_pipe`` at that edge
+   * - 29
+     - In a core reset the run reset clears the channel state one edge before
+       the local reset, because its flop is cleared by the partition's reset
+       pin. In that cycle ``res_valid`` and the hold gates take the channel
+       state through the untimed clear.
+     - minor
+     - None needed: the local reset clears them at the next edge, the edge
+       that resets the back end. The integration notes give the channel state
+       three edges after the port and the other partition registers four.
+     - ``resets`` run with pulses at every offset: passes
+   * - 30
+     - The run term on ``res_valid`` and on the hold gates changes no cycle of
+       the RTL or of a netlist simulation, so a mutant that drops it survives
+       every bench run.
+     - minor
+     - None in the design. Such a mutant is equivalent at the ports and is
+       listed as such if a draw picks it.
+     - ``doc/verification.rst``, What is not covered
+   * - 31
+     - A ``RUN`` clear accepted at L - 1 makes ``CTRL.RUN`` 0 from L, but the
+       partitions still count the pair at L and send their snapshots, so the
+       back end reads every table at L + 6 and L + 7. The specification said
+       that with ``RUN`` at 0 the back end reads no table.
+     - minor
+     - The specification states that when a ``RUN`` clear drops the merged
+       error, the wait of an access accepted at L + 2 or L + 3 is anything
+       from none to the wait that it would have had.
+     - ``doc/interface.rst``, Tables: back end and AXI

@@ -367,8 +367,11 @@ input with the 2.6 ns input budget of the samples.
   that coincides with the SoC's AXI edge. With ``axi_phase`` high in the cycle
   that starts at ``clk`` edge ``2m - 2``, ``axi_clk`` rises at edge ``2m``.
 - The register has no reset, so ``axi_clk`` keeps running through both
-  resets. The SoC must keep driving ``axi_phase`` during a core reset, because
-  the front end answers accepted transfers at ``axi_clk`` edges.
+  resets. ``axi_phase`` may follow any pattern. The AXI paths are timed for
+  AXI edges at least two ``clk`` cycles apart. While ``rst_n`` is low, and for
+  four ``clk`` edges after it rises, ``axi_phase`` must give an AXI edge at
+  least every second ``clk`` cycle, because the front end sees the reset and
+  answers accepted transfers only at ``axi_clk`` edges.
 
 If ``axi_phase`` stays high, ``axi_clk`` runs at 155 MHz and the front end
 takes every beat that the master holds for two ``clk`` cycles twice. The AXI
@@ -402,9 +405,12 @@ a reset to act or to end.
      - 2
    * - domain reset at the top
      - 4
-   * - partition registers, core reset only (the top's copy and the
+   * - channel state in the partitions, core reset only (the top's copy,
+       taken from the request)
+     - 3
+   * - other partition registers, core reset only (the top's copy and the
        partition's own stage)
-     - 6
+     - 4
 
 The port is sampled only at ``clk`` edges. A pulse shorter than one ``clk``
 period can fall between two edges and be missed, while one of two periods is
@@ -419,10 +425,10 @@ A core reset alone (``rst_n``) does the following.
   transfer that it has accepted and not yet answered is answered with SLVERR
   and read data 0.
 - Two edges later every core register returns to its reset value, the
-  partitions' included. ``CTRL.RUN`` clears, so the channels stop, and sample
-  pairs that arrive during the reset are dropped and not counted. A merged
-  error whose sequence is under way is dropped, and ``err_az``, ``err_el``
-  and ``err_quality`` read 0.
+  partitions' included, at the same edge. ``CTRL.RUN`` clears, so the channels stop, and sample
+  pairs that arrive during the reset are dropped and not counted. Every merged
+  error that has not been emitted when the top's domain reset asserts is
+  dropped, and ``err_az``, ``err_el`` and ``err_quality`` read 0.
 - The table contents are kept. A table write answered with SLVERR was done
   completely or not at all. The SoC must load the configuration again and set
   ``RUN`` after the reset.

@@ -208,7 +208,12 @@ at ``clk`` edge ``2m - 2``, ``axi_clk`` has a rising edge at ``clk`` edge ``2m``
 Every AXI input is sampled and every AXI output launched at ``axi_clk`` edges
 only. If ``axi_phase`` stays high, ``axi_clk`` runs at 155 MHz and the front
 end takes every beat that the master holds for two ``clk`` cycles twice. If
-``axi_phase`` stays low, the AXI port is stopped.
+``axi_phase`` stays low, the AXI port is stopped. ``axi_phase`` may follow any
+pattern. The AXI paths are timed for AXI edges at least two ``clk`` cycles
+apart. While ``rst_n`` is low, and for four ``clk`` edges after it rises,
+``axi_phase`` must give an AXI edge at least every second ``clk`` cycle,
+because the front end sees the reset and answers accepted transfers only at
+``axi_clk`` edges.
 
 In scan mode every clock gate, ``u_axi_cg`` included, is open.
 
@@ -232,7 +237,8 @@ pin is on ``clk``.
    * - ``rst_n``
      - in
      - 1
-     - registered copy of the top's core reset, retimed once more inside
+     - registered copy of the top's core reset request, retimed once more
+       inside, so that the partition resets at the same edges as the top
    * - ``samp_data``
      - in
      - 48
@@ -468,14 +474,15 @@ edge at which a transfer is accepted.
   accepted first. The read is accepted after the write's response has been
   taken.
 - ``axi_bvalid`` and ``axi_rvalid`` stay high until ``axi_bready`` or
-  ``axi_rready``. A new transfer is accepted at the earliest at the edge after
-  the response handshake.
+  ``axi_rready``.
 - A read that follows a write to the same address returns the written value;
   two transfers never overlap, so their order is the order of acceptance.
-- The ready outputs come from registers. A ready is raised at the AXI edge
-  after the valids are first seen, and the transfer is accepted at the next
-  edge if the valids are still high. ``axi_awready`` and ``axi_wready`` are
-  one register.
+- The ready outputs come from registers. A ready rises at the first AXI edge
+  that samples the valids high while the front end holds no transfer or
+  response, and the transfer is accepted at the next AXI edge. After a
+  response handshake at edge H, the next transfer is accepted two AXI edges
+  after H at the earliest. ``axi_awready`` and ``axi_wready`` are one
+  register.
 - A ``CTRL.RUN`` write acts on the pairs taken from edge A + 2 on.
 
 Response times
@@ -571,11 +578,13 @@ both words in the table's hold registers. Its SRAM reads are at edges L + 6
 (the snapshot's index) and L + 7 (the next word), and it holds every table in
 the cycles after edges L + 4 and L + 5, in which no AXI access can start. An
 AXI access accepted at edge A reaches the SRAM at edge A + 4 when it need not
-wait. With ``RUN`` at 0 the back end reads no table.
+wait.
 
 - An access accepted at edge L + 2 waits 2 cycles and one accepted at L + 3
   waits 1 cycle, so both reach the SRAM at edge L + 8. Every other access
-  waits for nothing. No access is lost or refused.
+  waits for nothing. No access is lost or refused. When a ``RUN`` clear drops
+  the merged error, the wait of an access accepted at L + 2 or L + 3 is free,
+  from none to those waits.
 - A table write accepted at or before edge L + 1 is in the SRAM before the back
   end's reads and is seen by that period's interpolation. One accepted at
   L + 2 or later is seen from the next period on.
@@ -597,8 +606,9 @@ Registers
   ``PERIOD_COUNT`` at the next edge. A read accepted at the edge that raises
   ``err_valid`` therefore returns the new flags and the old count, and one
   accepted later returns both new.
-- ``STATUS`` is read as it stands after edge A + 2, whichever ``dec`` pair
-  the channel is processing then.
+- A ``STATUS`` read accepted at edge A returns the state after every ``dec``
+  pair that the port register took at or before edge A - 5, and after no
+  later one.
 - A channel register write or read and the partition's answer to ``res_chan``
   use separate ports and never delay each other. ``FREQ``, ``CTRL`` and
   ``LOCK_MIN`` act on the channel, never on the hold registers that the back
@@ -669,9 +679,13 @@ Core reset (``rst_n``)
 - Then the core reset returns every core register, the partitions' included,
   to its reset value: ``CTRL.RUN`` clears, so the channels stop and samples are
   dropped and not counted. Sample pairs that arrive while the core is in reset
-  are dropped.
+  are dropped. The partitions enter and leave the reset at the same edges as
+  the top.
+- A core reset drops every merged error that has not been emitted when the
+  top's domain reset asserts.
 - Table contents are kept. A table write answered with SLVERR has been done
-  completely or not at all.
+  completely or not at all. A channel register write answered with SLVERR
+  leaves the register at its reset value.
 - After the release, the front end accepts transfers again at the first
   ``axi_clk`` edge at which neither the request nor the core reset is
   asserted.
@@ -681,11 +695,17 @@ AXI reset (``rst_axi_n``)
 
 - From the request on, the front end passes no new transfer to the core; two
   edges later every AXI register clears (``axi_bvalid``, ``axi_rvalid`` and the
-  ready outputs go low).
+  ready outputs go low). A transfer accepted at or after the edge that asserts
+  the request is not passed to the core and is not answered.
 - Configuration, tables and the channels are untouched. A transfer that the
   core has already started is completed in the core; its response is lost.
-- After the release, the front end accepts transfers again at the first
-  ``axi_clk`` edge at which neither the request nor the AXI reset is asserted.
+- After the release, a ready rises again at the first ``axi_clk`` edge at
+  which neither the request nor the AXI reset is asserted and the register
+  file has finished any transfer that it had started, at that transfer's time
+  in the table.
+
+When both resets meet, a transfer cut by the core reset may be answered with
+SLVERR before the AXI registers clear, or not at all.
 
 Accesses after a reset
 ----------------------

@@ -565,11 +565,27 @@ of the reset, followed by two more register stages:
 - two edges later the domain's registers are reset.
 
 The request lets the AXI front end stop taking transfers, and answer the ones
-it holds, before the logic behind it is reset. Registers with a reset use the
-cell's asynchronous clear, driven by these synchronous signals, so recovery
-and removal are timed like data paths. The partitions take a registered copy
-of the core reset and retime it once more. Registers that drive SRAM pins
-have no reset (address, data, mask) or a synchronous clear (enables).
+it holds, before the logic behind it is reset. The partitions take a
+registered copy of the core reset request and retime it once more, so their
+registers enter and leave the reset at the same edges as the top's. No
+result, snapshot or register answer from before the reset then reaches the
+back end or the register file after it. Registers that drive SRAM pins have
+no reset (address, data, mask) or a synchronous clear (enables).
+
+Registers with a reset use the cell's asynchronous clear, driven by these
+synchronous signals. Recovery and removal at the clear pins are timed like
+data paths. Paths through a clear pin to a register's output are not timed,
+and no result depends on them. The core and AXI resets switch only at a
+reset of their domain. Each partition's run reset, which holds the channel
+state at zero while ``CTRL.RUN`` is 0, is a registered copy of ``samp_run``
+and also switches in normal operation. The result strobe ``res_valid`` and
+the hold registers' clock gates are on the local reset and take the channel
+state, so they also take the partition's R3 copy of ``samp_run``. At a
+``RUN`` clear that copy falls at the edge that asserts the run reset, so the
+clear stops them in that cycle, wherever in it the clear lands. In a core
+reset the run reset leads the local reset by one edge, and the local reset
+then clears both, at the edge that resets the back end. The other registers
+that take the cleared state are loaded again before their values are used.
 
 Timing budgets
 ==============
