@@ -28,22 +28,61 @@ foreach net [$block getNets] {
 # the top 0.395 um from the Metal5 pads of the supply stacks. For the trunk
 # pass each supply shape on a trunk layer gets a blockage grown by the plain
 # spacing, so that the trunks keep twice that, and the blockages go once the
-# trunks are routed.
+# trunks are routed. A supply via counts on both its layers, with the via's
+# whole outline: in the 8-carrier partition of release 3.0 a Metal3 trunk ran
+# 0.368 um from the Metal3 landing of a rail's via stack.
 set clearances {}
 foreach name {VDD VSS} {
   foreach swire [[$block findNet $name] getSWires] {
     foreach box [$swire getWires] {
       if { [$box isVia] } {
-        continue
+        set via [$box getBlockVia]
+        if { $via == "NULL" } {
+          set via [$box getTechVia]
+        }
+        set layers [list [$via getBottomLayer] [$via getTopLayer]]
+      } else {
+        set layers [list [$box getTechLayer]]
       }
-      set layer [$box getTechLayer]
-      if { [$layer getName] ni $::clock_trunk_layers } {
-        continue
+      foreach layer $layers {
+        if { [$layer getName] ni $::clock_trunk_layers } {
+          continue
+        }
+        set grow [$layer getSpacing]
+        lappend clearances [odb::dbObstruction_create $block $layer \
+          [expr { [$box xMin] - $grow }] [expr { [$box yMin] - $grow }] \
+          [expr { [$box xMax] + $grow }] [expr { [$box yMax] + $grow }]]
       }
+    }
+  }
+}
+
+# A macro's supply pins on a trunk layer get one blockage over the pins'
+# outline, grown the same way: at ATR-12's top a Metal4 trunk ran 0.32 um
+# from an SRAM's VSS pin.
+foreach inst [$block getInsts] {
+  if { ![[$inst getMaster] isBlock] } {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    if { [[$iterm getMTerm] getSigType] ni {POWER GROUND} } {
+      continue
+    }
+    set pin_layers {}
+    foreach mpin [[$iterm getMTerm] getMPins] {
+      foreach geometry [$mpin getGeometry] {
+        set layer [$geometry getTechLayer]
+        if { $layer != "NULL" && [$layer getName] in $::clock_trunk_layers && $layer ni $pin_layers } {
+          lappend pin_layers $layer
+        }
+      }
+    }
+    set outline [$iterm getBBox]
+    foreach layer $pin_layers {
       set grow [$layer getSpacing]
       lappend clearances [odb::dbObstruction_create $block $layer \
-        [expr { [$box xMin] - $grow }] [expr { [$box yMin] - $grow }] \
-        [expr { [$box xMax] + $grow }] [expr { [$box yMax] + $grow }]]
+        [expr { [$outline xMin] - $grow }] [expr { [$outline yMin] - $grow }] \
+        [expr { [$outline xMax] + $grow }] [expr { [$outline yMax] + $grow }]]
     }
   }
 }
