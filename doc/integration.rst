@@ -2,17 +2,14 @@
 Integration notes
 =================
 
-Arucas-ATR reaches the SoC as one hard block, ``atr_top``, 3333.12 x
-1527.12 um (5.09 mm2). It holds four hardened copies of ``atr_part`` in a row
+Arucas-ATR reaches the SoC as one hard block, ``atr_top``, 3346.56 x
+1527.12 um (5.11 mm2). It holds four hardened copies of ``atr_part`` in a row
 along its south edge and 8 table SRAMs in its north strip, and it tracks 8
-carriers (``CHANNELS_PER_PART`` = 2). Release 1.1.1 hands off the layouts of
-release 1.1, which are the top of release 1.0.1 with the merge mask ECO
-(``MERGE_MASK`` at 0x001C) made on its routed database, and adds a merged
-timing model of the top to the views. The partitions, their layouts and views
-are those of release 1.0.1. The sign-off state of each release is in the README and in
-``runs/signoff.rst``. The views are built from the layouts that the flow
-rebuilds identically from the checkout, the top's from the ECO's final
-database.
+carriers (``CHANNELS_PER_PART`` = 2). From release 3.0 on, both levels are
+laid out from the frozen sources with the patches of ``eco/`` applied
+(``MERGE_MASK`` at 0x001C included), as ATR-12's are, and the views are built
+from the layouts that the flow rebuilds identically from the checkout. The
+sign-off state of each release is in the README and in ``runs/signoff.rst``.
 
 Ports and registers are specified in *Arucas-ATR interfaces*, and the
 floorplan, clocking and grid are derived in *Arucas-ATR design plan*. These
@@ -726,20 +723,24 @@ unknown state, with this protocol, and passes on the same layouts.
 Open items
 ==========
 
-For the 8-carrier product nothing stands in ``signoff/pending``. Beyond the
-sign-off command's antenna check, the GDS of both levels and of the ECO'd top
-passes the kit's antenna
-rules in the stricter form of ``checks/antenna.sh``, in which a diode counts
-only from the layer that joins it (``runs/signoff.rst``, Strict antenna
-rules). These limits of the hand-off remain:
+Nothing stands in ``signoff/pending``. Beyond the sign-off command's antenna
+check, the GDS of every level passes the kit's antenna rules in the stricter
+form of ``checks/antenna.sh``, in which a diode counts only from the layer
+that joins it. These limits of the hand-off remain:
 
 - The top's DRC in ``make signoff`` and in the release runs uses the kit's
   main rules, as the sign-off command does at a release of this size. Three
   runs with the extra rules (``top_drc_extra``, ``top_drc_extra2`` and, on
   the ECO'd top of release 1.1, ``eco_drc_extra``, the last two stopped after
-  five hours) were clean in every set that finished. The latch-up rules LU.c
-  and LU.c1 never finished and are unchecked on the top's GDS. The partition
-  passes every extra set.
+  five hours) were clean in every set that finished, on the layouts of
+  releases 1.0.1 and 1.1. The latch-up rules LU.c and LU.c1 never finished
+  and are unchecked on the top's GDS. The layouts of release 3.0 have not
+  been run with the extra rules.
+- A core reset clears the partitions' channel state one edge before their
+  other registers and the top's. Paths through a flop's clear pin are not
+  timed; the design relies on none of them (*Arucas-ATR design plan*,
+  Resets), which rests on that argument and on a review of it, not on a
+  simulation with delays.
 - The top's abstract gives no antenna area for the ten unread AXI inputs
   (``axi_awaddr[1:0]``, ``axi_araddr[1:0]``, ``axi_awprot``, ``axi_arprot``),
   which drive no gate.

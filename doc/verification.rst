@@ -125,7 +125,11 @@ its own name (``bash tb/run_bench.sh +test=config_edges``).
    * - ``resets``
      - core reset at each phase of an AXI read and write, AXI reset alone in
        mid-traffic, samples dropped during a core reset, an access in the
-       first AXI cycle after each reset
+       first AXI cycle after each reset; then, with the patches of both
+       products, a one-edge ``rst_n`` pulse at each offset from L to E + 4
+       (R = 8, P = 4), with no merged error that was not emitted when the
+       top's domain reset asserted, none after the reset, and ``CTRL`` and
+       ``PERIOD_COUNT`` read 0 (``eco/core_reset_tb.patch``)
    * - ``regs``
      - identifier, reset values, every decode-error range, strobes (partial
        writes to ``FREQ``, ``CTRL``, ``LOCK_MIN``, ``STATUS`` and
@@ -224,7 +228,7 @@ These survivors remain in ATR-12's draws:
   sample valid register without reset (partition's control draw), as at 8
   carriers.
 
-The 8-carrier bench is frozen and does not run ``fast_loop`` with gaps, so its
+The 8-carrier bench's patches do not run ``fast_loop`` with gaps, so its
 fourth queue entries are written but their values are never used in any of its
 runs. Its draws so far have picked no mutant there.
 
@@ -279,6 +283,15 @@ What is not covered
   at the ports: no merged error for the period, and the channels at zero once
   ``RUN`` is set again. Whether the pair at L was counted is not visible, so
   that boundary is checked only through the absence of the merged error.
+- The run term on ``res_valid`` and on the hold registers' clock gates
+  (``eco/run_clear_rtl.patch``) changes no cycle of the RTL or of a netlist
+  simulation without delays: it matters only where the run reset's clear lands
+  late in its cycle. It rests on timing alone, and a mutant that drops it is
+  equivalent at the ports. None of the draws so far picked one.
+- The pulse check of the ``resets`` run expects a merged error of zero for
+  its first period, in which no channel can lock, so it judges the presence
+  and edge of ``err_valid``, not its values. It writes every channel's
+  ``FREQ`` but leaves ``CTRL`` and ``LOCK_MIN`` at their reset values.
 - The ``RUN`` clears are tried with pairs arriving every two cycles after L.
   A clear at L + 7 or later with no pair after L, and table accesses near a
   ``RUN`` clear, are not tried.

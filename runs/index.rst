@@ -1107,3 +1107,83 @@ Closure runs
      - 0 markers in the sets that finished
      - 6.916 mm2
      - ``signoff.rst``, ATR-12 top DRC with the extra rules
+   * - R1: first layouts of release 3.0, 8 carriers
+     - ``atr_part``, ``atr_top``
+     - partition routed; top stopped in the power grid (PSM-0069)
+     - not recorded
+     - not recorded
+     - not recorded
+     - not reached
+     - partition 0
+     - partition 791.28 x 707.28 um
+     - ``resets.rst``, Layout runs
+   * - R2: 8-carrier top with the west-margin VDD strap
+     - ``atr_top``
+     - stopped in the tree step (FLW-0913)
+     - not reached
+     - not reached
+     - not reached
+     - not reached
+     - not reached
+     - 5.111 mm2
+     - ``resets.rst``, Layout runs
+   * - R3: first ATR-12 layouts of release 3.0
+     - ``atr_part``, ``atr_top`` (12 carriers)
+     - routed; flat timing failed
+     - flat -0.115 ns
+     - flat -0.787 ns
+     - flat shift -0.024 ns
+     - 6 tracks
+     - 0
+     - 6.904 mm2
+     - ``resets.rst``, Layout runs
+   * - R4: ATR-12 top, shift hold margin 0.4 ns
+     - ``atr_top`` (12 carriers)
+     - routed; flat timing failed; margin taken out
+     - flat -0.042 ns
+     - flat -0.042 ns
+     - flat shift -0.308 ns
+     - not recorded
+     - 0
+     - 6.904 mm2
+     - ``resets.rst``, Layout runs
+   * - R5: both tops, reset ports' input delay 0.3 ns earlier
+     - both tops
+     - routed; flat shift hold failed at 8 carriers
+     - flat +0.029 ns, +0.047 ns
+     - 0
+     - flat shift -0.120 ns (8 carriers)
+     - 20 and 3 tracks
+     - 0
+     - 5.111 mm2, 6.904 mm2
+     - ``resets.rst``, Layout runs
+   * - R6: reset ports' buffers kept
+     - all four levels
+     - routed; flat timing passes; 4 trunk spacing violations in the 8-carrier partition
+     - flat +0.029 ns, +0.022 ns
+     - 0
+     - flat +0.093 ns, +0.060 ns
+     - 20 and 3 tracks
+     - 0
+     - 5.111 mm2, 6.904 mm2
+     - ``resets.rst``, Layout runs
+   * - R7: supply vias in the trunk pass
+     - all four levels
+     - routed; 2 trunk spacing violations at ATR-12's top
+     - not recorded
+     - not recorded
+     - not recorded
+     - 20 and 3 tracks
+     - 0
+     - 5.111 mm2, 6.904 mm2
+     - ``resets.rst``, Layout runs
+   * - R8: macro supply pins in the trunk pass (``aca8ecd``)
+     - all four levels
+     - routed; every project check passes on both products
+     - flat +0.019 ns, +0.048 ns
+     - 0
+     - flat +0.101 ns, +0.051 ns
+     - 20 and 3 tracks
+     - 0
+     - 5.111 mm2, 6.904 mm2
+     - ``resets.rst``, Layout runs; ``signoff.rst``, Release 3.0

@@ -7,6 +7,43 @@ builds from the checkout, the partition first, since the top's ``levels``
 check needs the partition's verdict on the same GDS and RTL. The figures
 below are recorded in ``runs/signoff.csv`` (``signoff run ... --record``).
 
+Release 3.0: sign-off runs on the build of aca8ecd
+===================================================
+
+``make signoff`` was run from a clean clone of ``aca8ecd`` with an empty
+``build/``. It built both products' four levels and ran the project's checks
+beside the first sign-off run, while a CI run shared the machine for 28
+minutes. The checks passed on both products::
+
+    CHECKS PASS
+    CHECKS PASS
+
+The first sign-off run failed on its record item alone, because
+``runs/signoff.csv`` still held the figures of release 2.0.1's layouts::
+
+    FAIL  record       15 of 16 items passed, 0 s
+            fail power_mw: 22.622, recorded as 21.896 (within 0.438)
+    SIGNOFF FAIL atr_part (not signed off): 28 passed; failed: record; not applicable: frozen, macros, rebuilt, levels, faults
+
+The new figures were written with ``--record`` from runs on the same build:
+the partitions' and the tops' figure groups, and the tops' power once the
+partitions' whole runs had passed, since a top counts each partition's power
+from that report (commit ``c161806``). The four whole sign-off runs then ran
+one at a time on the same build, in 7, 11, 17 and 22 minutes::
+
+    SIGNOFF PASS atr_part: 29 passed; not applicable: frozen, macros, rebuilt, levels, faults
+    SIGNOFF PASS atr12_part: 29 passed; not applicable: frozen, macros, rebuilt, levels, faults
+    SIGNOFF PASS atr_top: 31 passed; not applicable: frozen, rebuilt, faults
+    SIGNOFF PASS atr12_top: 31 passed; not applicable: frozen, rebuilt, faults
+
+The 8-carrier top is now laid out from its patched copy, so it has no
+``frozen`` or ``goals`` items of an ECO, and the ECO'd top's configuration
+(``signoff/atr_top_eco.toml``) is no longer run. The release runs
+(``--release``) and DRC with the kit's extra rules were not run on these
+layouts. Mutant survivors: ``sample_valid`` without reset in both
+partitions' control draws, and ATR-12's ``res_chan`` value of 3 or more, as
+before (``doc/verification.rst``).
+
 Release 2.0.1: ``make signoff`` at bef0173
 ==========================================
 
