@@ -9,7 +9,7 @@ from the first (17 to 19). Cases 20 to 22 concern the merge mask change of
 release 1.1, found by the same failing-case method when that change was
 specified, and are not from a review of their own. Cases 27 and 28 are the two
 defects that release 3.0 mends, and cases 29 to 31 come from a review of that
-change by a reviewer who had no part in it. Every finding was worked as a concrete failing
+change made apart from it, by the same failing-case method. Every finding was worked as a concrete failing
 case. The table keeps each case, the fix taken into the plan and the
 specification, and the test or run that covers it. The state column says what
 has actually been run on the design.
