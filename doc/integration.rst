@@ -441,9 +441,10 @@ An AXI reset alone (``rst_axi_n``) does the following.
 
 After either reset the front end accepts transfers again at the first
 ``axi_clk`` edge at which neither the request nor the reset of either domain is
-asserted. A transfer presented in the first ``axi_clk`` cycle after the reset
-ends is never answered with data or a response from before the reset. The
-full rules are in *Arucas-ATR interfaces*, section Resets.
+asserted and, after an AXI reset, the register file has finished any transfer
+that it had started. A transfer presented in the first ``axi_clk`` cycle after
+the reset ends is never answered with data or a response from before the
+reset. The full rules are in *Arucas-ATR interfaces*, section Resets.
 
 With ``scan_mode`` high, both synchronizers, the top's copy of the core reset
 and each partition's local stage pass the reset port straight through, so the

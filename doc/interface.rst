@@ -701,8 +701,9 @@ AXI reset (``rst_axi_n``)
   core has already started is completed in the core; its response is lost.
 - After the release, a ready rises again at the first ``axi_clk`` edge at
   which neither the request nor the AXI reset is asserted and the register
-  file has finished any transfer that it had started, at that transfer's time
-  in the table.
+  file has finished any transfer that it had started, one ``clk`` cycle after
+  that transfer's time in the table, that is at an ``axi_clk`` edge after
+  edge A + ``d`` + 1.
 
 When both resets meet, a transfer cut by the core reset may be answered with
 SLVERR before the AXI registers clear, or not at all.
