@@ -1187,3 +1187,23 @@ Closure runs
      - 0
      - 5.111 mm2, 6.904 mm2
      - ``resets.rst``, Layout runs; ``signoff.rst``, Release 3.0
+   * - flat timing at global route on the layouts of ``aca8ecd``
+     - both products, flat
+     - global route, wires estimated from the routes
+     - -0.061 ns, -0.058 ns (ATR-12)
+     - -0.804 ns, -1.828 ns
+     - +0.099 ns, +0.098 ns (fast)
+     - 20 and 3 tracks
+     - not run
+     - 5.111 mm2, 6.904 mm2
+     - ``resets.rst``, Reports on the released layouts
+   * - 8-carrier top with a hold column per SRAM channel (``HOLD_COLUMNS=per_channel``)
+     - ``atr_top``
+     - global route; not taken
+     - not read
+     - not read
+     - not read
+     - 23 tracks, in the band and inside channel A
+     - not run
+     - 5.111 mm2
+     - ``resets.rst``, Reports on the released layouts

@@ -118,3 +118,42 @@ SRAM channels (33 in a build of release 2.0.1's base top from the same
 session), and 3 at ATR-12's top, none at the channels' exits
 (``exit_usage.py``: channel A 161 of 277 Metal3 tracks, B 151 of 253).
 Detailed routing ends with no violation on every level.
+
+Reports on the released layouts
+===============================
+
+Flat timing before detailed routing was read on the global-route databases
+of the build of ``aca8ecd`` (``make -f flow/flow.mk grt-parasitics``, then
+``make -f checks/checks.mk check-flat LAYOUT_STAGES=5_1_grt``, and the same
+with ``PRODUCT=atr12``). Clocks are propagated, and the wires are estimated
+from the global routes. This is a report, not a target: the routed layouts
+meet the same paths.
+
+.. list-table::
+   :header-rows: 1
+
+   * - product
+     - setup, slow
+     - hold, slow and fast
+     - worst setup endpoint
+   * - 8 carriers, global route
+     - -0.061 ns (TNS -0.804 ns)
+     - +0.319 ns, +0.099 ns
+     - ``u_partN/g_chan[0].u_channel.u_corr.term[15]``
+   * - ATR-12, global route
+     - -0.058 ns (TNS -1.828 ns)
+     - +0.333 ns, +0.098 ns
+     - ``u_partN/g_chan[1].u_channel.u_corr.term[8]``
+
+Shift mode passes in both (setup +19.591 and +21.161 ns, hold as above). The
+worst paths are the correlator's products inside the partitions, as at
+release 2.0 (-0.138 and -0.182 ns then).
+
+To see whether the 8-carrier top's remaining overflow goes away with a hold
+column for each SRAM channel, as ATR-12 has, the 8-carrier top was run to
+global route once with ``HOLD_COLUMNS=per_channel`` on the same partitions.
+It ended with 23 tracks over capacity against 20. The edges over the shared
+column's exit, inside channel A at x = 922 um, were clear, but new ones
+appeared in the band below the SRAM block (x = 655 to 929 um) and inside
+channel A further west, each one track over. With four tables on a channel
+the exit is not the limit, so the 8-carrier product keeps its shared column.

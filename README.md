@@ -80,7 +80,7 @@ layouts, and the bench figures from sign-off's bench runs. Releases up to
 | shift mode at the top, on the partition view of both modes | slack >= 0 | setup +19.969 ns, hold +0.235 ns | setup +21.281 ns, hold +0.174 ns | sign-off `slack` |
 | flat timing, functional mode | slack >= 0 | setup +0.019 ns, hold +0.101 ns | setup +0.048 ns, hold +0.051 ns | `checks/flat.tcl` |
 | flat timing, shift mode | slack >= 0 | hold +0.101 ns | hold +0.051 ns | `checks/flat.tcl` |
-| flat timing at global route, wires estimated from the routes | report | not run on release 3.0's layouts (-0.138 ns at release 2.0) | not run on release 3.0's layouts (-0.182 ns at release 2.0) | `make -f flow/flow.mk grt-parasitics`, `checks/flat.tcl` with `LAYOUT_STAGES=5_1_grt` |
+| flat timing at global route, wires estimated from the routes | report | setup -0.061 ns, hold +0.099 ns | setup -0.058 ns, hold +0.098 ns | `make -f flow/flow.mk grt-parasitics`, `checks/flat.tcl` with `LAYOUT_STAGES=5_1_grt` |
 | throughput | 2 cycles per sample pair | 2.0 | 2.0 | bench `workload` |
 | end of period to merged error | <= 80 cycles | 40 | 48 | bench `workload` |
 | sample port to every mixer | equal, <= 5 cycles | 4 for all 8 channels | 4 for all 12 channels | `checks/latency.py` |
