@@ -159,6 +159,50 @@ its own name (``bash tb/run_bench.sh +test=config_edges``).
        V - 1 and V and ``PERIOD_COUNT`` at V and V + 1. V is planned from the
        previous period's latency and checked afterwards, one read a period
 
+Partition bench
+---------------
+
+The top's sequencer drives ``res_chan`` only with the numbers of present
+channels, so the partition's answer to any other value is never seen inside
+the top. ``tb/atr_part_tb.sv`` (``eco/part_bench_tb.patch``) therefore drives
+one ``atr_part`` alone through its ports, as the top does, and sign-off runs
+it at the partition level beside the top's bench (``[[extra_bench]]``). It
+takes the channel count from the package, so both products run it unchanged.
+It holds a model of the channels written from ``plan.rst`` (NCO, mixer, CIC,
+carrier loop, lock counter, correlator), so every ``pos_freq`` snapshot, hold
+register and ``STATUS`` read is compared exactly.
+
+In every run ``res_chan`` changes in every cycle, in shuffled passes over all
+eight values, held values and alternations between a present and an absent
+channel. Each absent value must give zeros on every ``res_*`` output one cycle
+later. A present one must give the model's values, the same in every cycle
+from ``res_valid`` until the next load. ``pos_valid`` comes 2 cycles after the
+dump pair, ``res_valid`` 8 cycles after ``pos_valid`` (the back end needs at
+least 6), each for one cycle, and ``cfg_rvalid`` exactly 2 cycles after each
+read.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - checks
+   * - ``results``
+     - R = 4, P = 8, four periods, one channel locked and one with its loop
+       on, a ``FREQ`` write in mid-period, register reads throughout
+   * - ``registers``
+     - reset values, four patterns written to every channel register and read
+       back, read-modify-write at the register file's spacing, core resets in
+       mid-run with a write and a read in the first cycle after each
+   * - ``restart``
+     - R = 2 with random gaps between pairs, ``samp_run`` cleared in
+       mid-period (no strobes, ``STATUS`` 0), a restart at R = 8, P = 3, and
+       ``FREQ`` written in the dump pair's cycle and one cycle later
+
+The bench does not judge what the partition's port leaves open: a
+``cfg_addr`` channel or word beyond those present, requests closer than 3
+cycles, and the present channels' results and ``pos_freq`` across a
+``samp_run`` clear.
+
 Sign-off function checks
 ========================
 

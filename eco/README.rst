@@ -30,6 +30,9 @@ are laid out from their copies.
    * - ``core_reset_tb.patch``
      - core reset pulses of one edge at each offset from a period's end, in
        the ``resets`` run
+   * - ``part_bench_tb.patch``
+     - a bench of the partition alone (``tb/atr_part_tb.sv``), which sign-off
+       runs beside the top's bench at the partition level
 
 The case comes with the model patch, so the patched testbench needs no
 generator run of its own. In the copy, ``python3 model/gen_cases.py``

@@ -8,10 +8,10 @@ SCAN_CHAINS_TOP := 3
 
 # Patches of the copy, in order: the merge mask of release 1.1 (RTL, model and
 # bench), the core reset that the partitions take from the request, the run
-# term on the result strobe and the hold gates, and the bench's core reset
-# pulses at each offset from a period's end.
+# term on the result strobe and the hold gates, the bench's core reset
+# pulses at each offset from a period's end, and the partition's own bench.
 PRODUCT_PATCHES := eco/merge_mask_rtl.patch eco/core_reset_rtl.patch eco/run_clear_rtl.patch \
-	eco/merge_mask_model.patch eco/merge_mask_tb.patch eco/core_reset_tb.patch
+	eco/merge_mask_model.patch eco/merge_mask_tb.patch eco/core_reset_tb.patch eco/part_bench_tb.patch
 
 # Growth of the partition's cell area over the scan netlist, for the tree and
 # repair, as the released outline was sized.

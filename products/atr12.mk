@@ -26,7 +26,7 @@ HOLD_COLUMNS := per_channel
 # workload in the gaps run, since only such traffic fills the fourth entry of
 # the loop's phase error queue.
 PRODUCT_PATCHES := eco/merge_mask_rtl.patch eco/core_reset_rtl.patch eco/run_clear_rtl.patch \
-	eco/merge_mask_model.patch eco/merge_mask_tb.patch eco/core_reset_tb.patch \
+	eco/merge_mask_model.patch eco/merge_mask_tb.patch eco/core_reset_tb.patch eco/part_bench_tb.patch \
 	products/atr12_model.patch products/atr12_bench.patch products/atr12_loop_gaps.patch
 
 # The router's threads, so that CI runs both products' flows side by side.

@@ -59,6 +59,15 @@ name = ["*"]
 driver = "sg13g2_buf_4"
 load_ff = 20.0
 
+# A bench of the partition alone drives res_chan over all its values, which
+# the top's sequencer never does, and checks the register bus and the result
+# port against a model of the channels.
+[[extra_bench]]
+top = "atr_part_tb"
+files = ["build/atr12/src/tb/atr_part_tb.sv"]
+plusargs = ["+test=results", "+test=registers", "+test=restart"]
+timescale = "1ns/1ps"
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
