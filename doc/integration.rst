@@ -319,10 +319,8 @@ violation of any rule at either level. These ATR-12 items are open:
   overflow. Three attempts to clear it failed (``runs/atr12.rst``, Global
   route of the top). Detailed routing ends with no violation.
 - As at 8 carriers, the top's DRC in ``make signoff`` and in the release run
-  uses the kit's main rules only. One run with the extra rules on ATR-12's
-  top GDS found every set clean except the latch-up rules LU.c and LU.c1,
-  which had not finished after 3 h 58 min and stay unchecked at the top
-  (``runs/signoff.rst``). The partition passes them in its whole run.
+  uses the kit's main rules only, and the latch-up rules LU.c and LU.c1 stay
+  unchecked at the top (see Open items).
 
 ATR-12's views were written by ``make views`` on the layouts of release 2.0
 (``f95d9cf``). On the paths between the top's registers through the
@@ -730,13 +728,14 @@ form of ``checks/antenna.sh``, in which a diode counts only from the layer
 that joins it. These limits of the hand-off remain:
 
 - The top's DRC in ``make signoff`` and in the release runs uses the kit's
-  main rules, as the sign-off command does at a release of this size. Three
-  runs with the extra rules (``top_drc_extra``, ``top_drc_extra2`` and, on
-  the ECO'd top of release 1.1, ``eco_drc_extra``, the last two stopped after
-  five hours) were clean in every set that finished, on the layouts of
-  releases 1.0.1 and 1.1. The latch-up rules LU.c and LU.c1 never finished
-  and are unchecked on the top's GDS. The layouts of release 3.0 have not
-  been run with the extra rules.
+  main rules, as the sign-off command does at a release of this size. On the
+  layouts of release 3.0 a run with the extra rules found every set clean at
+  both partitions and, at both tops, every set that finished. The latch-up
+  rules LU.c and LU.c1 did not finish in over four hours and are unchecked on
+  the tops' GDS, as on every earlier top. At ATR-12's top the command's copy
+  of the GDS lacked a via stack inside ``u_part3`` and reported one Metal3
+  area marker there, which the layout itself does not have
+  (``runs/signoff.rst``, Release 3.0.1).
 - A core reset clears the partitions' channel state one edge before their
   other registers and the top's. Paths through a flop's clear pin are not
   timed; the design relies on none of them (*Arucas-ATR design plan*,

@@ -260,17 +260,17 @@ in, so ATR-12's ``gaps`` run now also takes ``fast_loop``, at R = 2, with
 random gaps. A run of the partition's draw with it (``signoff run --only
 bench,mutants``) caught both, 29 of 30 in all.
 
-These survivors remain in ATR-12's draws:
+The partition's draw also held a constant bit of the result multiplexer
+(``rtl/atr_part.sv``), which makes ``res_corr_q`` bit 3 high for a
+``res_chan`` value of 3 or more. The top's sequencer drives only 0 to 2, so
+the top's bench cannot show it. The partition bench's ``results`` run catches
+it, and the draw then catches 30 of 30. Sign-off counts an extra bench
+everywhere but at a release (``--release``), where this mutant still counts
+as a survivor and the draw reads 29 of 30.
 
-- ``rtl/atr_part.sv``, a constant bit of the result multiplexer, which makes
-  ``res_corr_q`` bit 3 high for a ``res_chan`` value of 3 or more
-  (partition's draw). The partition's answer to such a value (zeros) is
-  specified at its port, but the top's sequencer drives only 0 to 2, and the
-  partition is tested inside the top. This is a miss of the bench: only a
-  bench of the partition alone could show it.
-- The frequency snapshot without reset (top's draw) and the partition's
-  sample valid register without reset (partition's control draw), as at 8
-  carriers.
+The frequency snapshot without reset (top's draw) and the partition's sample
+valid register without reset (partition's control draw) survive in ATR-12's
+draws, as at 8 carriers.
 
 The 8-carrier bench's patches do not run ``fast_loop`` with gaps, so its
 fourth queue entries are written but their values are never used in any of its

@@ -1207,3 +1207,43 @@ Closure runs
      - not run
      - 5.111 mm2
      - ``resets.rst``, Reports on the released layouts
+   * - release runs on the layouts of ``aca8ecd`` (``--release``, checkout ``a13a560``)
+     - ``atr_part``, ``atr_top``, ``atr12_part``, ``atr12_top``
+     - SIGNOFF PASS at all four, release bars met
+     - +0.316, +0.372, +0.354, +0.154 ns
+     - 0
+     - +0.096, +0.235, +0.099, +0.174 ns
+     - 20 and 3 tracks
+     - 0
+     - 5.111 mm2, 6.904 mm2
+     - ``signoff.rst``, Release 3.0.1
+   * - DRC with the extra rules on the layouts of ``aca8ecd`` (``--only drc``)
+     - all four levels
+     - partitions clean; tops clean in every finished set, LU.c and LU.c1 stopped after 4 h 2 min
+     - not run
+     - not run
+     - not run
+     - as R8
+     - 0, and one marker at ATR-12's top on a copy of the GDS without a via stack
+     - 5.111 mm2, 6.904 mm2
+     - ``signoff.rst``, Release 3.0.1
+   * - ``make signoff`` at ``7e21244`` (clean checkout, empty ``build/``)
+     - every level of both products
+     - SIGNOFF PASS at all four levels, CHECKS PASS on both products, in 75 minutes; final DEFs byte-identical to ``aca8ecd``'s
+     - as R8
+     - 0
+     - as R8
+     - 20 and 3 tracks
+     - 0 at every level
+     - 5.111 mm2, 6.904 mm2
+     - ``signoff.rst``, Release 3.0.1
+   * - CI at ``7e21244`` (``.ci/run``, empty ``HOME``)
+     - both products
+     - passed in 25 minutes
+     - as R8
+     - 0
+     - as R8
+     - 20 and 3 tracks
+     - 0
+     - 5.111 mm2, 6.904 mm2
+     - ``signoff.rst``, Release 3.0.1

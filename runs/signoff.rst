@@ -7,6 +7,91 @@ builds from the checkout, the partition first, since the top's ``levels``
 check needs the partition's verdict on the same GDS and RTL. The figures
 below are recorded in ``runs/signoff.csv`` (``signoff run ... --record``).
 
+Release 3.0.1: ``make signoff`` at 7e21244
+==========================================
+
+``7e21244`` adds the partition bench (``tb/atr_part_tb.sv``) to both
+partitions' sign-off configurations and corrects the AXI reset rule of the
+interface specification. ``make signoff`` was run from a clean clone of it
+with an empty ``build/``, while the DRC runs with the extra rules below
+shared the machine. It took 75 minutes::
+
+    SIGNOFF PASS atr_part: 29 passed; not applicable: frozen, macros, rebuilt, levels, faults
+    SIGNOFF PASS atr_top: 31 passed; not applicable: frozen, rebuilt, faults
+    SIGNOFF PASS atr12_part: 29 passed; not applicable: frozen, macros, rebuilt, levels, faults
+    SIGNOFF PASS atr12_top: 31 passed; not applicable: frozen, rebuilt, faults
+    CHECKS PASS
+    CHECKS PASS
+
+The final DEFs of all four levels are byte-identical to release 3.0's (the
+build of ``aca8ecd``), and the GDS files differ only in their time stamps.
+With the partition bench the partitions' draws catch 30 of 30 mutants over
+all modules and 19 of 20 in control logic, in both products. ATR-12's draw
+held a survivor in the result multiplexer (``res_corr_q`` bit 3 high for a
+``res_chan`` value of 3 or more), which the bench's ``results`` run now
+catches::
+
+    12,all,caught,atr_part_tb.test=results,"...atr_part.sv:224: bit 3 of a constant inverted in 'if (res_chan == CHAN_SEL_W'(chan)) begin', in the logic of res_corr_q ..."
+    note: all: 96.7% by the design's own bench alone, which is what binds at a release
+
+At a release (``--release``) sign-off counts the top's bench alone, so this
+mutant still survives there. The control draws keep the survivor
+``sample_valid`` without reset, as before.
+
+Release runs on the layouts of release 3.0
+------------------------------------------
+
+``signoff run signoff/NAME.toml --release`` was run at each level on the
+build of ``aca8ecd``, from a checkout of ``a13a560`` (the same sources and
+configurations as ``c161806``, with the interface correction), one after
+another, in 7, 9, 19 and 23 minutes (output folders ``release_NAME``)::
+
+    SIGNOFF PASS atr_part: 29 passed; not applicable: frozen, macros, rebuilt, levels, faults
+    SIGNOFF PASS atr12_part: 29 passed; not applicable: frozen, macros, rebuilt, levels, faults
+    SIGNOFF PASS atr_top: 31 passed; not applicable: frozen, rebuilt, faults
+    SIGNOFF PASS atr12_top: 31 passed; not applicable: frozen, rebuilt, faults
+
+At a release of over 10,000 cells the command runs the kit's main DRC rules
+only, and noted so at every level.
+
+DRC with the extra rules on the layouts of release 3.0
+------------------------------------------------------
+
+Each level's GDS of the same build was checked with the kit's extra rules by
+``signoff run --only drc`` on an uncommitted copy of its configuration with
+``extra_rules = true`` and ``patience = 3`` (``-j 2`` at the partitions,
+``-j 4`` at the tops).
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - result
+   * - ``atr_part``
+     - PASS, every set clean, 23 minutes
+   * - ``atr12_part``
+     - PASS, every set clean, 38 minutes
+   * - ``atr_top``
+     - every set clean (extra set 0 in 2 h 46 min) but extra set 4 (LU.c, LU.c1), not finished after 4 h 2 min, when the run was stopped
+   * - ``atr12_top``
+     - one marker of M3.d in extra set 5, described below; every other set clean (extra set 0 in 3 h 39 min) but extra set 4 (LU.c, LU.c1), not finished after 4 h 2 min, when the run was stopped
+
+ATR-12's top showed one marker of M3.d (Metal3 area at least 0.144 um2) at
+(3675.885, 936.5) to (3676.405, 936.7), 0.7 um inside ``u_part3``'s north
+edge. The partition's GDS has a Via2 and Via3 stack on that Metal3 segment,
+and with the stack's landings the merged Metal3 shape is 0.71 x 0.2 um, 0.1449
+um2. The copy of the GDS that the command checks at the top
+(``drc/checked.gds``) holds the segment but neither via of the stack, nor the
+Metal4 wire above it, so it measures 0.104 um2. The same segment passes in
+the partition's own run with the extra rules, which reads the whole partition.
+
+So the latch-up rules LU.c and LU.c1 stay unchecked on both tops, as on
+every earlier top. Every other rule of the kit is clean on all four levels'
+GDS, apart from that marker, which the layout itself does not have.
+
+CI on a clean clone of ``7e21244`` (``.ci/run``, empty ``HOME``) passed in
+25 minutes, while the DRC runs above shared the machine.
+
 Release 3.0: sign-off runs on the build of aca8ecd
 ===================================================
 

@@ -18,8 +18,20 @@ release 1.1 built in, in its own outline (`make PRODUCT=atr12 ...`,
 
 ## Status
 
-**Release 3.0 is commit `c161806`, signed off.** It mends two reset defects
-of release 2.0.1 in both products. A core reset that covered one `clk` edge
+**Release 3.0.1 is commit `7e21244`, signed off.** It keeps the layouts of
+release 3.0, DEF for DEF, and adds a bench of the partition alone, which
+sign-off runs at both partition levels beside the top's bench. It drives
+`res_chan` over every value, which the top never does, and catches a fault
+in the result multiplexer that no top-level test could show
+(`doc/verification.rst`, Partition bench). The interface specification now
+gives the edge at which a ready rises again after an AXI reset that cut a
+transfer already started. `make signoff` from a clean clone of `7e21244` gave
+**SIGNOFF PASS** at every level and `CHECKS PASS` on both products, and the
+release runs (`--release`) of all four levels passed on the same layouts
+(`runs/signoff.rst`, Release 3.0.1).
+
+Release 3.0 (`c161806`) mends two reset defects of release 2.0.1 in both
+products. A core reset that covered one `clk` edge
 just after a period's end let that period's merged error out after the reset,
 because the partitions entered the reset two edges after the back end: their
 reset copy is now taken from the request, so they reset at the top's edges.
@@ -54,6 +66,7 @@ Earlier releases and their sign-off runs are in the table below and in
 | 2.0 | `f95d9cf` | ATR-12, 12 carriers in a 6.92 mm2 outline, beside the 8-carrier product; products as a make input; a hold column per SRAM channel; trunk clearance after the router's antenna cure; the checks and views of both products; flat timing at global route | `make signoff` at `f95d9cf`: SIGNOFF PASS for all five levels, CHECKS PASS on both products, release runs passed at both ATR-12 levels; ATR-12 top setup +0.369 ns, hold +0.200 ns, 135.1 mW; 8-carrier DEFs byte-identical to 1.1.1 |
 | 2.0.1 | `bef0173` | ATR-12 bench: the R = 2 loop case with random gaps between pairs, in the `gaps` run; layouts unchanged | `make signoff` at `bef0173`: SIGNOFF PASS for all five levels, CHECKS PASS on both products, release runs passed at both ATR-12 levels; ATR-12 partition mutants 29 of 30; final DEFs and every other figure as at `f95d9cf` |
 | 3.0 | `c161806` | the partitions' core reset taken from the request, so a core reset drops every merged error not yet emitted; the run term on the result strobe and the hold gates; a one-edge core reset at every offset in the bench; both products laid out from patched copies, the ECO out of the build; specification gaps at the AXI port, the resets, `STATUS` and `axi_phase` closed | sign-off runs on the build of `aca8ecd`: SIGNOFF PASS for all four levels, CHECKS PASS on both products; 8-carrier top setup +0.372 ns, hold +0.235 ns, 102.0 mW; ATR-12 top +0.154 ns, +0.174 ns, 142.1 mW |
+| 3.0.1 | `7e21244` | a bench of the partition alone (`eco/part_bench_tb.patch`) in both partitions' sign-off; the AXI reset rule of the interface specification corrected; layouts unchanged | `make signoff` at `7e21244`: SIGNOFF PASS for all four levels, CHECKS PASS on both products, release runs passed at all four levels; partition mutants 30 of 30 in both products; final DEFs and every sign-off figure as at 3.0 |
 
 Sizing: the block tracks 8 carriers with 8 table SRAMs, at
 `CHANNELS_PER_PART` = 2. The plan's value of 4 gave 40,553 cells a partition
@@ -68,7 +81,9 @@ each partition 925.68 x 907.20 um.
 ## Targets and results
 
 Figures of both products come from release 3.0's sign-off runs on the build
-of `aca8ecd` (`runs/signoff.rst`, Release 3.0): the whole sign-off runs of
+of `aca8ecd` (`runs/signoff.rst`, Release 3.0), which `make signoff` at
+`7e21244` repeated on identical layouts with the same figures, mutants
+aside: the whole sign-off runs of
 the four levels, the project's checks from `make signoff` on the same
 layouts, and the bench figures from sign-off's bench runs. Releases up to
 2.0.1 have their figures in `runs/signoff.rst`.
@@ -93,11 +108,11 @@ layouts, and the bench figures from sign-off's bench runs. Releases up to
 | scan chains | <= 1,000 flops | 893 (partition), 824 (top) | 782 (partition, 5 chains), 730 (top, 4 chains) | `checks/scanshift.py` |
 | global route of the top at the SRAM channels' exits | no overflow | one exit for both channels, 20 tracks over on a few gcell edges there (`runs/resets.rst`) | A: 161 of 277 Metal3 tracks, B: 151 of 253, no gcell over; 3 tracks over elsewhere | `flow/scripts/exit_usage.py` |
 | manufacturability rules | 0 violations | 0 of each rule at both levels | 0 of each rule at both levels | `checks/rules.py` |
-| DRC, LVS, antennas | clean | clean; top with the main rules | clean; top with the main rules | sign-off `drc`, `lvs`, `antenna` |
+| DRC, LVS, antennas | clean | clean; top with the main rules; with the extra rules, partition clean, top clean but LU.c and LU.c1 unfinished | clean; top with the main rules; with the extra rules, partition clean, top clean but LU.c and LU.c1 unfinished | sign-off `drc`, `lvs`, `antenna`; extra rules in `runs/signoff.rst`, Release 3.0.1 |
 | antenna rules with the diode counted layer by layer | 0 violations | 0 on the GDS of both levels | 0 on the GDS of both levels | `checks/antenna.sh` |
 | equivalence of each routed netlist with its RTL | proved | proved: partition in one job, top in two links (CI run at `aca8ecd`) | proved: partition in one job, top in two links (CI run at `aca8ecd`) | `make equiv-part-layout equiv-top-layout` |
 | coverage | 90% lines and branches | top 99.3%, 98.4%; partition 99.5%, 97.8% | top 99.3%, 98.4%; partition 99.5%, 97.8% | sign-off `coverage` |
-| mutants | 26 of 30, 14 of 20 | top 30 and 20, partition 30 and 19 | top 30 and 20, partition 29 and 19 | sign-off `mutants` |
+| mutants | 26 of 30, 14 of 20 | top 30 and 20, partition 30 and 19 | top 30 and 20, partition 30 and 19 (29 of 30 by the top's bench alone, as at a release) | sign-off `mutants` |
 | power on the workload |  | 102.0 mW (22.6 mW a partition) | 142.1 mW (32.3 mW a partition) | sign-off `power` |
 | timing model against flat timing |  | views optimistic by at most 0.325 ns (setup) and 0.107 ns (hold) at any endpoint, in both modes | views optimistic by at most 0.306 ns (setup) and 0.289 ns (hold) at any endpoint, in both modes | `make views` on the build of `c161806` (`model_accuracy.txt`) |
 | top's merged model against each mode's model |  | equal at every port within 1 ps, 464 port checks in `func`, 466 in `shift` | equal at every port within 1 ps, 500 port checks in `func`, 502 in `shift` | `make views` on the build of `c161806` |
@@ -114,8 +129,9 @@ layout and timing checks on each routed one, equivalence of the routed
 netlists, and the floorplan and scan targets, and for ATR-12 the check of the
 SRAM channels' exits. The two products' partitions are built side by side on
 8 and 7 threads, then their tops. A CI run (`.ci/run` on a clean clone of
-`aca8ecd`, empty `HOME`) passed in 28 minutes while `make signoff` shared the
-machine, within the 30 minutes that CI aims at. At `bef0173`, with the
+`7e21244`, empty `HOME`) passed in 25 minutes while DRC runs shared the
+machine, within the 30 minutes that CI aims at. At `aca8ecd` it took 28
+minutes beside `make signoff`. At `bef0173`, with the
 8-carrier ECO still in CI, the same run took 30 minutes.
 
 | command | result |
